@@ -1,0 +1,140 @@
+"""Self-checks of the lane model. Run: python3 -m unittest discover -s model"""
+
+import unittest
+
+import numpy as np
+
+import header
+import lane_model
+
+UNITS = 65536
+
+
+def direct_transform(values):
+    result = []
+    for index in range(64):
+        total_i = total_q = 0
+        for chip, (value_i, value_q) in enumerate(values):
+            sign = -1 if header.parity(index & chip) else 1
+            total_i += sign * value_i
+            total_q += sign * value_q
+        result.append((total_i, total_q))
+    return result
+
+
+class SignalFormat(unittest.TestCase):
+
+    def test_scrambling_start(self):
+        self.assertEqual(header.SCRAMBLING[:8], [-1, 1, -1, 1, -1, 1, 1, -1])
+
+    def test_scrambling_period(self):
+        state = header.SCRAMBLER_SEED
+        seen = set()
+        for _ in range(2 ** 15 - 1):
+            seen.add(state)
+            state = (((state ^ (state >> 1)) & 1) << 14) | (state >> 1)
+        self.assertEqual(len(seen), 2 ** 15 - 1)
+
+    def test_known_part_equals_reference(self):
+        for modcod in (0x00, 0x55):
+            symbols = header.header_symbols(modcod)
+            for k in range(header.KNOWN_LENGTH):
+                self.assertEqual(symbols[k], header.reference(k))
+
+    def test_codewords_are_biorthogonal(self):
+        for first in range(0, 128, 7):
+            for second in range(0, 128, 5):
+                dot = sum(a * b for a, b in zip(header.chips(first), header.chips(second)))
+                if first == second:
+                    self.assertEqual(dot, 64)
+                elif first >> 1 == second >> 1:
+                    self.assertEqual(dot, -64)
+                else:
+                    self.assertEqual(dot, 0)
+
+    def test_pack_round_trip(self):
+        for symbol in ((-128, 127), (0, -1), (5, -77)):
+            self.assertEqual(header.unpack(header.pack(symbol)), symbol)
+
+
+class Arithmetic(unittest.TestCase):
+
+    def test_rotator_range(self):
+        phases = np.arange(0, 65536, 37)
+        for rail_i, rail_q in ((-128, -128), (127, -128), (-128, 127), (127, 127)):
+            out_i, out_q = lane_model.rotate(np.full(phases.size, rail_i), np.full(phases.size, rail_q), phases)
+            self.assertLessEqual(max(np.abs(out_i).max(), np.abs(out_q).max()), 180)
+
+    def test_rotator_quarter_turn(self):
+        out_i, out_q = lane_model.rotate([100], [30], [16384])
+        self.assertEqual((int(out_i[0]), int(out_q[0])), (-30, 99))
+
+    def test_transform_matches_direct_sum(self):
+        rng = np.random.default_rng(3)
+        values = [(8 * int(a), 8 * int(b)) for a, b in rng.integers(-500, 500, (64, 2))]
+        staged = lane_model.radix4_stage(lane_model.radix4_stage(lane_model.radix4_stage(values, 0), 1), 2)
+        expected = [(a // 8, b // 8) for a, b in direct_transform(values)]
+        self.assertEqual(staged, expected)
+
+    def test_log_figure(self):
+        self.assertEqual(lane_model.log_figure(1), 0)
+        self.assertEqual(lane_model.log_figure(3), 24)
+        self.assertEqual(lane_model.log_figure(0b110001), 5 * 16 + 8)
+        self.assertEqual(lane_model.log_figure(0), 0)
+
+    def test_cordic_quadrants(self):
+        for turns in (0.0, 0.2, 0.45, 0.6, 0.9):
+            angle = 2 * np.pi * turns
+            phase = lane_model.cordic_phase(int(100000 * np.cos(angle)), int(100000 * np.sin(angle)))
+            error = (phase - turns * UNITS + UNITS / 2) % UNITS - UNITS / 2
+            self.assertLess(abs(error), 8)
+
+    def test_peak_tie_goes_to_lowest_address(self):
+        best, address, second, total = lane_model.pick_peak([3, 9, 1, 9, 4])
+        self.assertEqual((best, address, second, total), (9, 1, 9, 26))
+
+    def test_report_layout(self):
+        result = {"lock": True, "modcod": 0x55, "best_offset": 63, "best_hyp": 7, "est_done": True,
+                  "mer": -5, "freq": -2, "phase": 0x1234, "best_score": 0xDEADBEEF, "second_score": 7}
+        beats = lane_model.report_beats(result, 0x7F, 0x123456789ABC)
+        self.assertEqual(beats, [0xFFABFF80, 0x56789ABC, 0xFFFB1234, 0xFFFE1234, 0xDEADBEEF, 7])
+
+
+class Acquisition(unittest.TestCase):
+
+    def test_strong_windows_recover_the_carrier(self):
+        rng = np.random.default_rng(4)
+        for number in range(12):
+            freq = float(rng.uniform(-7000, 7000))
+            phase = float(rng.uniform())
+            modcod = int(rng.integers(0, 128))
+            t0 = int(rng.integers(0, 64))
+            window = header.make_window(t0, freq / UNITS, phase, 3.0, modcod, number)
+            result = lane_model.process_window(window)
+            self.assertTrue(result["lock"])
+            self.assertEqual(result["best_offset"], t0)
+            self.assertEqual(result["modcod"], modcod)
+            self.assertLess(abs(result["freq"] - freq), 16)
+            self.assertLess(abs(result["mer"] / 16 - 3.0), 2.0)
+
+    def test_noise_does_not_lock(self):
+        for seed in range(10):
+            self.assertFalse(lane_model.process_window(header.noise_window(seed))["lock"])
+
+    def test_scores_fit_thirty_bits(self):
+        window = [(-128, -128)] * header.WINDOW_LENGTH
+        result = lane_model.process_window(window)
+        self.assertLess(max(result["scores"]), 2 ** 30)
+        self.assertLess(result["map_sum"], 2 ** 39)
+
+    def test_est_disabled_reports_zero(self):
+        window = header.make_window(9, 0.01, 0.3, 6.0, 0x33, 8)
+        result = lane_model.process_window(window, est_enable=False)
+        self.assertTrue(result["lock"])
+        self.assertFalse(result["est_done"])
+        self.assertEqual((result["modcod"], result["freq"], result["phase"], result["mer"]), (0, 0, 0, 0))
+        self.assertEqual(result["map_words"], result["scores"])
+
+
+if __name__ == "__main__":
+    unittest.main()
