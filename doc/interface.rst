@@ -38,7 +38,7 @@ Top level ports
    * - ``sym{i}_ready``
      - out
      - 1
-     - High whenever the core is out of reset
+     - High whenever the core is out of reset, from the second cycle after the reset
    * - ``sym{i}_data``
      - in
      - 16
@@ -103,7 +103,7 @@ Top level ports
 Symbol streams
 ~~~~~~~~~~~~~~
 
-Stream i feeds lane i. ``sym{i}_ready`` is high whenever the core is out of reset, and low during the core reset, so the channelizer never needs a buffer for stalls. A symbol is taken at every edge at which valid and ready are high. A window starts with a symbol that has ``sym{i}_start`` set, and takes the next 1,024 valid symbols including the start symbol. Gaps in ``sym{i}_valid`` are allowed anywhere. When the lane has no free buffer, or is disabled, the window is discarded (the lane's ``DROPPED`` counter counts the first case). The tag of a window is sampled with its start symbol.
+Stream i feeds lane i. ``sym{i}_ready`` is low during the core reset and in the first cycle after it, and high from then on, so the channelizer never needs a buffer for stalls. A symbol is taken at every edge at which valid and ready are high. A window starts with a symbol that has ``sym{i}_start`` set, and takes the next 1,024 valid symbols including the start symbol. Gaps in ``sym{i}_valid`` are allowed anywhere. When the lane has no free buffer, or is disabled, the window is discarded (the lane's ``DROPPED`` counter counts the first case). The tag of a window is sampled with its start symbol.
 
 Log stream
 ~~~~~~~~~~
@@ -168,7 +168,7 @@ A record is three beats, the last with ``log_tlast`` set. ``log_tvalid`` is low 
 APB
 ~~~
 
-APB3 with wait states. An access completes when the core domain has performed it, normally within 12 ``pclk`` cycles, and longer for an indirect SRAM access or a lane register. While the core is in reset, an access completes in its first access cycle with ``apb_pslverr`` set and no effect. Reads of unmapped addresses return 0, and writes to them or to read-only registers have no effect, both without error.
+APB3 with wait states. An access completes when the core domain has performed it, normally within 12 ``pclk`` cycles, and longer for an indirect SRAM access or a lane register. While the APB side sees the core in reset, an access completes in its first access cycle with ``apb_pslverr`` set and no effect. That view passes a two-stage synchronizer, so it lasts up to 5 ``pclk`` cycles beyond the core's own reset. With ``apb_pslverr`` set, ``apb_prdata`` has no meaning. ``apb_paddr[1:0]`` are ignored. Reads of unmapped addresses return 0, and writes to them or to read-only registers have no effect, both without error.
 
 Top registers
 -------------
@@ -205,7 +205,7 @@ Top registers
      - ``LOG_DROPS``
      - RW
      - 0
-     - Records dropped because the log was full. Any write clears it.
+     - Records dropped because the log was full. Any write clears it, and a drop in the same cycle as the clear leaves it at 1.
    * - 0x014
      - ``TIME_LO``
      - RO
@@ -235,7 +235,7 @@ Top registers
      - ``MEM_CMD``
      - WO
      - 
-     - Writing 1 reads the word at ``MEM_ADDR`` into ``MEM_RDATA``. Writing 2 writes ``MEM_WDATA`` to it. The APB access completes after the SRAM access.
+     - Writing 1 reads the word at ``MEM_ADDR`` into ``MEM_RDATA``. Writing 2 writes ``MEM_WDATA`` to it. The APB access completes after the SRAM access. Other values, or select 3 in ``MEM_ADDR``, make no access.
    * - 0x030
      - ``MEM_RDATA_LO``
      - RO
@@ -278,7 +278,7 @@ A write to ``u_ctx`` at addresses 0 to 127 through ``MEM_CMD`` also sets the car
      - Field
    * - 0 to 127 (carrier tag)
      - 63:48
-     - Count of locked reports, saturating at 65,535; once it saturates the word is no longer updated
+     - Count of estimated reports, saturating at 65,535. Once it saturates the word is no longer updated.
    * - 
      - 47:24
      - Sum of MER values, signed, wrapping
@@ -290,7 +290,7 @@ A write to ``u_ctx`` at addresses 0 to 127 through ``MEM_CMD`` also sets the car
      - Maximum MER, signed
    * - 128 to 255 (128 + MODCOD)
      - 63:0
-     - Locked reports with that MODCOD, wrapping
+     - Estimated reports with that MODCOD, wrapping
 
 A MER value is clamped to -2,048 to 2,047 before it enters a statistics word. The first update of a word whose count is zero sets both minimum and maximum to the value.
 
@@ -319,7 +319,7 @@ Lane ports
    * - ``sym_ready``
      - out
      - 1
-     - High whenever the lane is out of reset
+     - High whenever the lane is out of reset, from the second cycle after the reset
    * - ``ctx_req_valid``, ``ctx_req_ready``, ``ctx_req_tag``
      - out, in, out
      - 1, 1, 7
@@ -420,12 +420,12 @@ Addresses are word addresses on ``cfg_addr``. Counters are 32 bits and wrap.
      - ``CTRL``
      - RW
      - 0x3
-     - Bit 0 capture enable, bit 1 estimation enable, bit 2 map hold (no new window is started once the current one ends)
+     - Bit 0 capture enable, bit 1 estimation enable, bit 2 map hold. Clearing capture enable stops new windows but not a capture in progress. Map hold stops new context requests, so no further window is processed, while capture goes on.
    * - 0x01
      - ``STATUS``
      - RO
      - 0
-     - Bits 1:0 state of buffer 0, bits 3:2 of buffer 1 (0 free, 1 filling, 2 full, 3 in process), bit 4 a granted window in process
+     - Bits 1:0 state of buffer 0, bits 3:2 of buffer 1 (0 free, 1 filling, 2 full or waiting for its context, 3 granted and in process), bit 4 a granted window in sweep, estimation or report
    * - 0x02
      - ``LOCK_THRESHOLD``
      - RW
@@ -435,7 +435,7 @@ Addresses are word addresses on ``cfg_addr``. Counters are 32 bits and wrap.
      - ``DROPPED``
      - RO
      - 0
-     - Windows discarded at their start for want of a free buffer, and partial windows cut by a new start
+     - Windows discarded at their start for want of a free buffer, and partial windows cut by a new start. A start while capture is disabled is not counted, unless it cuts a capture in progress, whose buffer is then released.
    * - 0x04
      - ``REFUSED``
      - RO
@@ -465,11 +465,11 @@ Addresses are word addresses on ``cfg_addr``. Counters are 32 bits and wrap.
      - ``SWEEP_CYCLES``
      - RO
      - 0
-     - Cycles of the last sweep, from its first buffer read to its last score write
+     - Cycles of the last completed sweep, from its first buffer read to its last score write, both counted
    * - 0x0A
      - ``DATAPATHS``
      - RO
-     - 16
+     - 8
      - The number of datapaths
 
 After estimation, score map addresses 0 to 63 and 128 to 255 hold the estimator's working values instead of scores.

@@ -67,11 +67,11 @@ A lane captures a window into a free capture buffer, asks the top for the carrie
    * - ``lane_ctx``
      - Buffer states, context request and response, sequencing of sweep, estimate and report
    * - ``lane_refgen``
-     - Descrambled reference, one value a cycle, through a register tree of four datapaths a leaf
+     - Descrambled reference, one value a cycle, passed down a register chain, one stage a datapath
    * - ``lane_rotator``
      - The lane's one complex multiplier with its phase accumulator and cosine and sine table
    * - ``lane_corr``, ``lane_datapath``
-     - ``DATAPATHS`` correlators on a shared delay line, segment energies and scores
+     - ``DATAPATHS`` correlators fed by one broadcast rotated symbol, shared squarers and score accumulators
    * - ``lane_peak``
      - Best and second-best score, map sum, lock decision, frequency interpolation
    * - ``lane_est``, ``lane_fwht``
@@ -84,7 +84,7 @@ A lane captures a window into a free capture buffer, asks the top for the carrie
 Capture
 ~~~~~~~
 
-``sym_ready`` is high whenever the lane is out of reset. A symbol is taken in every cycle in which ``sym_valid`` is high. A symbol with ``sym_start`` set begins a window if the lane is enabled and a buffer is free. The lowest-numbered free buffer is used. If no buffer is free, the window is discarded, the dropped-window counter is incremented, and symbols are ignored until the next ``sym_start``. A ``sym_start`` in the middle of a capture restarts the capture in the same buffer and counts the partial window as dropped. The carrier tag of a window is the tag of its start symbol.
+``sym_ready`` is low during the reset and in the first cycle after it, and high from then on. A symbol is taken in every cycle in which ``sym_valid`` is high. A symbol with ``sym_start`` set begins a window if the lane is enabled and a buffer is free. The lowest-numbered free buffer is used. If no buffer is free, the window is discarded, the dropped-window counter is incremented, and symbols are ignored until the next ``sym_start``. A ``sym_start`` in the middle of a capture restarts the capture in the same buffer and counts the partial window as dropped. The carrier tag of a window is the tag of its start symbol.
 
 Window position p (0 to 1,023) is written into word p / 2 of the buffer, in bits 15:0 for an even p and bits 31:16 for an odd p, using the bit mask, in the cycle after it arrives. The position counter advances only on valid symbols, so gaps in the stream do not change the latency of any symbol. After position 1,023 the buffer is full.
 
@@ -102,7 +102,7 @@ When no granted window is in process and a buffer is full, the lane requests the
 Sweep
 ~~~~~
 
-The sweep tests 64 timing offsets o by 8 frequency hypotheses h against the reference. It runs as passes, one frequency hypothesis and one group of ``DATAPATHS`` offsets each, in this order: for h from 0 to 7, for g from 0 to 64 / ``DATAPATHS`` - 1, pass (h, g) covers the offsets o = g * ``DATAPATHS`` + d, d from 0 to ``DATAPATHS`` - 1. ``DATAPATHS`` is 16 (8 is also supported, since it must divide 64).
+The sweep tests 64 timing offsets o by 8 frequency hypotheses h against the reference. It runs as passes, one frequency hypothesis and one group of ``DATAPATHS`` offsets each, in this order: for h from 0 to 7, for g from 0 to 64 / ``DATAPATHS`` - 1, pass (h, g) covers the offsets o = g * ``DATAPATHS`` + d, d from 0 to ``DATAPATHS`` - 1. ``DATAPATHS`` must divide 64, so 8 and 16 are the only values in the accepted range of 8 to 24. It is 8. At the first synthesis the lane came to 18,810 cells with 8 datapaths and 22,574 with 16, so 8 is the nearer to the planned 17,000.
 
 Rotation
    Hypothesis h has the frequency f(h) = (2h - 7) * 1,280 in units of 2^-16 cycles per symbol, which is (h - 3.5) * 0.039 cycles per symbol. The symbol at window position p is rotated by the phase phi(p) = -(f(h) * p) mod 2^16, in units of 2^-16 cycle.
@@ -113,19 +113,22 @@ Rotator arithmetic
 Correlation
    In a pass, datapath d at reference index n (0 to 899) takes the rotated symbol z at window position o + n, where o = g * ``DATAPATHS`` + d, and forms u = z * conj(r(n)). For an even n that is u = p(n) * (z_I, z_Q), and for an odd n it is u = p(n) * (z_Q, -z_I). Segment m (0 to 68) covers n = 3 + 13m to 15 + 13m, so segments 5 to 68 are exactly the 64 chips and symbols 0 to 2 are not used. The coherent sum of a segment is C_m = sum of u over the segment (13 bits signed on each rail), its energy is E_m = C_I^2 + C_Q^2, and the score of the candidate is the sum of E_m over the 69 segments. A score is below 2^30. Scores are stored as 32-bit unsigned words at address h * 64 + o of the score map.
 
+Datapath structure
+   The correlator is built in transposed form. Each rotated symbol is broadcast to every datapath, and the reference moves down a chain of registers, one a datapath, so datapath d sees reference n one cycle after datapath d - 1 and its segment ends are staggered by one cycle. Symbols at odd window positions enter the broadcast turned by -j, which is exact after the rotator, so a datapath only adds or subtracts. Two shared squarers take the completed coherent sums in turn, one for datapaths 0 to 12 and one for the rest, and each feeds a ring of 30-bit score accumulators past one adder. The arithmetic is exactly that of the definition above.
+
 Widths
    Full-scale 8-bit I and Q give 16-bit rotator products. We round them to 9 bits at the rotator, which keeps the input's own precision, and all later widths follow with no saturation: 13 bits for a coherent sum, 25 bits for a segment energy, 30 bits for a score, 39 bits for the sum of 512 scores. A noise-only window at full scale reaches about 2^27.
 
 Pass timing
-   One pass streams the 900 reference positions through the datapaths, so a sweep takes 8 * 64 / ``DATAPATHS`` passes of about 900 + ``DATAPATHS`` cycles. At 16 datapaths the sweep, from its first buffer read to its last score write, must take at most 29,500 cycles. The register ``SWEEP_CYCLES`` gives the figure, and the specification's goal is that the sweep's cycles times ``DATAPATHS`` stay within 480,000.
+   One pass streams the 900 reference positions through the datapaths, so a sweep takes 8 * 64 / ``DATAPATHS`` passes of about 900 + ``DATAPATHS`` cycles. The sweep, from its first buffer read to its last score write, must take at most 480,000 / ``DATAPATHS`` cycles, which is 60,000 at 8 datapaths and 30,000 at 16. The register ``SWEEP_CYCLES`` gives the figure.
 
 Peak picking
 ~~~~~~~~~~~~
 
-As scores are written, ``lane_peak`` keeps the best score, its address, the second-best score and the 40-bit sum of all 512 scores. A score replaces the best only if it is strictly greater, so the earliest written (lowest address) wins a tie. A score that does not replace the best replaces the second-best if it is strictly greater than it. When a score replaces the best, the old best becomes the second-best.
+As scores are written, ``lane_peak`` keeps the best score, its address, the second-best score and the 39-bit sum of all 512 scores. A score replaces the best only if it is strictly greater, so the earliest written (lowest address) wins a tie. A score that does not replace the best replaces the second-best if it is strictly greater than it. When a score replaces the best, the old best becomes the second-best.
 
 Lock
-   The lane locks when best * 8,192 > threshold * sum, where threshold is the 16-bit register ``LOCK_THRESHOLD`` in units of 1/16, or the carrier's own threshold from its context when that is non-zero (an 8-bit value, also in units of 1/16). In words, the best score must exceed threshold times the mean score. The default is 28 (1.75).
+   The lane locks when best * 8,192 > threshold * sum, where threshold is the 16-bit register ``LOCK_THRESHOLD`` in units of 1/16, or the carrier's own threshold from its context when that is non-zero (an 8-bit value, also in units of 1/16). The threshold is taken when the window is granted. In words, the best score must exceed threshold times the mean score. The default is 28 (1.75).
 
 Interpolation
    With the best at offset o* and hypothesis h*, ``lane_peak`` reads back s_- = score(o*, h* - 1) and s_+ = score(o*, h* + 1) and computes, with s_0 the best and D = 2 s_0 - s_- - s_+,
@@ -137,25 +140,31 @@ Interpolation
 Estimation
 ~~~~~~~~~~
 
-Estimation runs on a locked window when est is enabled. It uses the capture buffer of the window, the rotator and the score map as its working store. It must finish within 20,000 cycles.
+Estimation runs on a locked window when est is enabled. It uses the capture buffer of the window, the rotator and the score map as its working store. It must finish within 22,000 cycles.
 
 Chip sums
-   The lane reads window positions o* + k for k from 0 to 899, rotates each by phi(k) = -(f_c * k) mod 2^16, and forms u(k) = z * conj(r(k)) as in the sweep. The known-part sum is K = sum of u(k) for k < 68, and the chip sum y(c) is the sum of u(k) over chip c. Each y(c) is written to score map address c as ``{y_I[15:0], y_Q[15:0]}``.
+   The lane reads window positions o* + k for k from 68 to 899, rotates each by phi(k) = -(f_c * k) mod 2^16 (the rotator starts at -(68 f_c)), and forms u(k) = z * conj(r(k)) as in the sweep. The chip sum y(c) is the sum of u(k) over chip c, and each y(c) is written to score map address c as ``{y_I[15:0], y_Q[15:0]}``.
 
 Fine frequency search
-   For each step s from -16 to 16 in turn, f_s = 16 * s in units of 2^-16 cycles per symbol (2^-12 cycles per symbol, or 2.4e-4). Chip sum c is rotated by phi = -(f_s * (13c + 40)) mod 2^16, which refers it to the centre of the known part. A 64-point Walsh-Hadamard transform Y(i) = sum over c of y'(c) * (-1)^parity(i and c) then follows, built from three radix-4 stages with c = 16 c2 + 4 c1 + c0. Stage A combines over c0, stage B over c1 and stage C over c2. Each stage forms the four outputs of its group as sum over b of (-1)^parity(a and b) * x(b) for a from 0 to 3, and shifts each result right by one bit arithmetically. Groups are taken in ascending order of the other two digits, and outputs in ascending a. Stage A writes to score map addresses 128 to 191 and stage B to 192 to 255. Stage C's outputs are not stored. For each output of stage C the magnitude
+   The coarse frequency can be off by up to half a bin at -10 dB, while a coherent decode needs the residual within about 3e-4 cycles per symbol. We therefore search in two stages. The first stage tries f_s = 64 * s for s from -20 to 20, which covers half a bin on each side. The second tries f_s = F1 + 16 * s for s from -5 to 5, where F1 is the first stage's winner. Frequencies are in units of 2^-16 cycles per symbol, so the final step is 2^-12 cycles per symbol (2.4e-4). The second stage reaches 80 units on each side of F1, because the codeword at 64 units from its true frequency looks much like the codeword with Walsh index bit 5 flipped, at about 0.72 of the full magnitude.
+
+   At each frequency, chip sum c is rotated by phi = -(f_s * (13c + 40)) mod 2^16, which refers it to the centre of the known part. A 64-point Walsh-Hadamard transform Y(i) = sum over c of y'(c) * (-1)^parity(i and c) then follows, built from three radix-4 stages with c = 16 c2 + 4 c1 + c0. Stage A combines over c0, stage B over c1 and stage C over c2. Each stage forms the four outputs of its group as sum over b of (-1)^parity(a and b) * x(b) for a from 0 to 3, and shifts each result right by one bit arithmetically. Groups are taken in ascending order of 4 times the higher of the other two digits plus the lower, and outputs in ascending a. Stage A writes output a of group (c2, c1) to score map address 128 + 16 c2 + 4 c1 + a, and stage B output a of group (c2, c0) to 192 + 16 c2 + 4 a + c0. Stage C's outputs are not stored, and output a of group (c1, c0) is Y(16 a + 4 c1 + c0). After estimation, addresses 128 to 255 hold the stages of the last frequency tried. For each output of stage C the magnitude
 
       mag = max(abs(Y_I), abs(Y_Q)) + (min(abs(Y_I), abs(Y_Q)) >> 2) + (min(abs(Y_I), abs(Y_Q)) >> 3)
 
-   is compared with the best so far, and a strictly greater one replaces it. The order is step by step, and within a step the order in which stage C produces its outputs, so the first of equal magnitudes wins.
+   is compared with the best of the stage so far, and a strictly greater one replaces it. The order is frequency by frequency in ascending s, and within a frequency the order in which stage C produces its outputs, so the first of equal magnitudes wins. Each stage keeps its own best.
 
-MODCOD
-   The winning step s* and index i* give the Walsh index. The polarity q is 1 when Y_I(i*) * K_I + Y_Q(i*) * K_Q < 0, and 0 otherwise. The MODCOD is ``{i*[5:0], q}``. The frequency estimate is f_e = f_c + f_s*, in units of 2^-16 cycles per symbol.
+Walsh index and frequency
+   The second stage's winner gives the frequency estimate f_e = f_c + f_s* and the Walsh index i*.
 
-Phase and MER
-   With the decoded codeword the whole header is known, so it serves as 900 pilots. The lane reads the header again, rotates it by -(f_e * k) mod 2^16 and forms u(k) = z * conj(s(k)), with s(k) rebuilt from the MODCOD. It accumulates S1 = sum of u(k) and S2 = sum of (u_I^2 + u_Q^2). With N = 900, the signal power is |S1|^2 / N^2 and the error power S2 / N minus that, so the MER is num / den with num = S1_I^2 + S1_Q^2 and den = 900 * S2 - num. The lane reports it in units of 1/16 dB as 3 * (L(num) - L(den)), where L(x) = 16 * msb(x) + the four bits below the most significant set bit (zeros below bit 0), and L(0) = 0. When den is zero or negative the MER is 32,767, and when num is zero it is -32,768. Note that the factor 3 stands for 10 log10(2) = 3.01 dB an octave, and the piecewise-linear L is within 0.09 of log2, so the figure is within about 0.3 dB of the true MER.
+Polarity, phase and MER
+   With the Walsh index known, the whole header is known but for its polarity, so it serves as 900 pilots. The lane reads the header again, rotates it by -(f_e * k) mod 2^16 and forms u(k) = z * conj(r(k)). It accumulates three sums: K = sum of u(k) over the known part (k < 68), C = sum of u(k) * (-1)^parity(i* and c) over the chips (c = (k - 68) / 13), and S2 = sum of (u_I^2 + u_Q^2) over all 900 symbols. The polarity q is 1 when C_I * K_I + C_Q * K_Q < 0, and 0 otherwise, and the MODCOD is ``{i*[5:0], q}``. Deciding the polarity here, at the final frequency, keeps the 68 known symbols coherent. S1 = K + C when q is 0 and K - C when q is 1, which is the sum of u(k) * conj(c(k)).
 
-   The phase is the angle of S1, in units of 2^-16 cycle, from a CORDIC in vectoring mode. If S1_I < 0, (x, y) = (-S1_I, -S1_Q) and the angle starts at 32,768, otherwise (x, y) = S1 and the angle starts at 0. Then for i from 0 to 13, if y >= 0 the lane sets x = x + (y >>> i), y = y - (x >>> i) and adds A(i) to the angle, and otherwise x = x - (y >>> i), y = y + (x >>> i) and subtracts A(i), where both updates use the old x and y and A(i) = round(65,536 * atan(2^-i) / (2 pi)). The result is taken mod 2^16. It is the carrier phase at the first header symbol after frequency correction.
+   With N = 900, the signal power is |S1|^2 / N^2 and the error power S2 / N minus that, so the MER is num / den with num = S1_I^2 + S1_Q^2 and den = 900 * S2 - num. The lane reports it in units of 1/16 dB as 3 * (L(num) - L(den)), where L(x) = 16 * msb(x) + the four bits below the most significant set bit (zeros below bit 0), and L(0) = 0. When den is zero or negative the MER is 32,767, and otherwise when num is zero it is -32,768. Note that the factor 3 stands for 10 log10(2) = 3.01 dB an octave, and the piecewise-linear L is within 0.09 of log2, so the figure is within about 0.3 dB of the true MER.
+
+   The phase is the angle of S1, in units of 2^-16 cycle, from a CORDIC in vectoring mode. If S1_I < 0, (x, y) = (-S1_I, -S1_Q) and the angle starts at 32,768, otherwise (x, y) = S1 and the angle starts at 0. Then for i from 0 to 13, if y >= 0 the lane sets x = x + (y >>> i), y = y - (x >>> i) and adds A(i) to the angle, and otherwise x = x - (y >>> i), y = y + (x >>> i) and subtracts A(i), where both updates use the old x and y and A(i) = round(65,536 * atan(2^-i) / (2 pi)). The result is taken mod 2^16. Since S1 averages over the header, it is the carrier phase at the header's centre, referred to the first symbol by the estimated frequency. A residual frequency error r moves it by about 449.5 r.
+
+   A rotated symbol's power u_I^2 + u_Q^2 is at most 32,580, so S2 fits 25 bits, K 15 bits signed, S1 19 bits signed, and num and den stay below 2^35. The CORDIC needs 20 bits a rail. Without noise the MER is limited by the residual frequency error of up to about 13 units, to between 10 and 38 dB.
 
    Without lock, or with est disabled, MODCOD, frequency, phase and MER are reported as zero.
 
@@ -168,16 +177,16 @@ Top level operation
 -------------------
 
 ``top_ingress``
-   Two register stages for every stream, one at the top's pins and one at each lane's pins, with no flow control, since every ``sym_ready`` is high whenever the core is out of reset. It also holds the time base T and drives ``time_sync`` through the same two stages to every lane.
+   Two register stages for every stream, one at the top's pins and one at each lane's pins, with no flow control, since every ``sym_ready`` is high whenever the core is out of reset, from the second cycle after the reset on. It also holds the time base T and drives ``time_sync`` through the same two stages to every lane.
 
 ``top_sched``
    Holds 128 carrier contexts in ``u_ctx``, one 64-bit word each at addresses 0 to 127. A context word holds the enable bit, the carrier's lock threshold and its 48-bit due time. The valid bit of each due time and the four owned tags, one for each lane, are flip-flops cleared by the core reset. Requests from the four lanes are served one at a time in round-robin order. A request is refused when the carrier is disabled, when another lane owns it, or when its due time is valid and T - due, as a signed 48-bit difference, is negative. A grant makes the lane the owner. A report releases the owner, writes the due time stamp + ``INTERVAL`` back with its valid bit set, and leaves the rest of the word as it was. When it has nothing else to do, the scheduler reads one context after another and clears the valid bit of every due time that has passed. The 128 contexts are scanned within 2^16 cycles whenever fewer than one request and one report arrive every 128 cycles, far below the 2^47 cycles at which the sign of the difference would turn, so a carrier that was off the air for weeks is due at once when it returns.
 
 ``top_stats``
-   Read-modify-write statistics in ``u_stats``. Addresses 0 to 127 hold each carrier's MER count, sum, minimum and maximum, and addresses 128 to 255 a 128-bin MODCOD histogram over all carriers. Each locked report updates its carrier's word and then its MODCOD bin. One update is in flight at a time.
+   Read-modify-write statistics in ``u_stats``. Addresses 0 to 127 hold each carrier's MER count, sum, minimum and maximum, and addresses 128 to 255 a 128-bin MODCOD histogram over all carriers. Each report whose window was estimated (lock with est enabled) updates its carrier's word and then its MODCOD bin. One update is in flight at a time.
 
 ``top_log``
-   Event log in ``u_log``, a circular buffer of 512 64-bit entries, drained through a two-entry skid buffer to the AXI4-Stream master. Every report appends one three-beat record. A record that does not fit is dropped whole and counted. The first beat of a record carries a start marker and its length, so that software can find the next record after a torn one.
+   Event log in ``u_log``, a circular buffer of 512 64-bit entries, drained through a two-entry skid buffer to the AXI4-Stream master. Every report appends one three-beat record while the log is enabled. A record that finds fewer than three free entries is dropped whole and counted, and one that arrives while the log is disabled is neither appended nor counted. The fill level counts entries not yet read from ``u_log``, and up to two more may wait in the skid buffer. The first beat of a record carries a start marker and its length, so that software can find the next record after a torn one.
 
 ``top_apb``
    APB3 slave in the ``pclk`` domain. Each access crosses to the core domain by a four-phase request and acknowledge handshake with two-stage synchronizers, and the address, write data and read data are held stable in registers while the handshake crosses.
@@ -197,10 +206,10 @@ Resets
 Each domain has a reset synchronizer, through which both the assertion and the release of the reset pin pass. Every register of the domain therefore enters and leaves reset at a clock edge, and an SRAM access in progress when the reset arrives is performed completely at that edge and no later access follows. The clock must run while the reset pin is low. Every register that drives an SRAM input has either a synchronous reset or none. The lanes' ``rst_n`` is the top's synchronized core reset, so lanes and top leave reset at the same edge.
 
 Core reset alone
-   Every core register of the top and the lanes is cleared. The four ``sym_ready`` outputs and ``log_tvalid`` are low while the reset is asserted and no transfer is accepted at any port of the core domain. An APB access during the core reset completes at once with ``apb_pslverr`` set. The time base restarts at 0. The owned tags and the due valid bits are cleared, so no carrier is owned and every carrier is due. The SRAM contents stay, except that a read-modify-write cut by the reset is either complete or not done. The log's pointers are cleared, so its content is lost, and a record being sent is torn. Configuration registers return to their reset values.
+   Every core register of the top and the lanes is cleared. The four ``sym_ready`` outputs and ``log_tvalid`` are low while the reset is asserted and in the first cycle after it, and no transfer is accepted at any port of the core domain. An APB access that starts while the APB side sees the core in reset completes in its first access cycle with ``apb_pslverr`` set. The APB side sees the core's reset state through a two-stage synchronizer, so this also holds for an access that starts up to 5 ``pclk`` cycles after the core domain leaves reset. An access already crossing when the core reset arrives completes with ``apb_pslverr`` once the handshake returns, and may or may not have been performed. The time base restarts at 0. The owned tags and the due valid bits are cleared, so no carrier is owned and every carrier is due. The SRAM contents stay, except that a read-modify-write cut by the reset is either complete or not done. The log's pointers are cleared, so its content is lost, and a record being sent is torn. Configuration registers return to their reset values.
 
 APB reset alone
-   The APB slave returns to idle. An access whose request had reached the core domain is completed there, and the slave accepts a new access only after the core domain has dropped its acknowledge. The core domain, including every configuration register, is unchanged.
+   The APB slave returns to idle two ``pclk`` edges after ``presetn`` falls, since the assertion passes its synchronizer. An access whose request had reached the core domain is completed there, and the slave accepts a new access only after the core domain has dropped its acknowledge. The core domain, including every configuration register, is unchanged.
 
 Clock gating and scan
 ---------------------
