@@ -1,0 +1,261 @@
+Dacnis-ACQ constraints and floorplan
+====================================
+
+Dacnis-ACQ is timed at two levels. The lane partition ``acq_lane`` is hardened once and placed four times, and the top level ``dacnis_acq`` times its own logic against the lane's timing views. Each level has one SDC file, ``constraints/acq_lane.sdc`` and ``constraints/dacnis_acq.sdc``, which serves both modes. The mode is taken from ``SIGNOFF_MODE`` and is ``func`` when that is not set. The top's port budgets, drivers and loads are the specification's limits. The lane's budgets are ours, and they are derived below from the top floorplan.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``clk``
+     - ``pclk`` (top only)
+     - Held by case analysis
+   * - ``func``
+     - 8.695 ns
+     - 20 ns
+     - ``scan_en`` = 0, ``test_mode`` = 0
+   * - ``shift``
+     - 40 ns
+     - 40 ns
+     - ``scan_en`` = 1, ``test_mode`` = 1, ``rst_n`` = 1, ``presetn`` = 1
+
+Setup uncertainty is 0.25 ns on ``clk`` in both modes and on ``pclk`` in ``shift``, and 0.6 ns on ``pclk`` in ``func``. Hold uncertainty is 0.05 ns everywhere. Both files derate cell and net delays by 5% early and late. Clocks are propagated once ``clock_tree_built`` is set, and every port delay counts from the mean clock arrival at the registers (``at_mean_arrival``), so the same file serves before and after the clock tree.
+
+The resets are held high in ``shift`` because with ``test_mode`` set each reset pin drives its domain directly, and a low pin would clear the chains while they shift.
+
+Top level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay (ns)
+     - Output delay (ns)
+     - Driver
+     - Load (fF)
+   * - ``sym{i}_*``
+     - ``clk``
+     - 0 to 3.5
+     - 0 to 3.5
+     - ``sg13g2_buf_2``
+     - 10
+   * - ``log_*``
+     - ``clk``
+     - 0 to 4.3
+     - 0 to 4.3
+     - ``sg13g2_buf_2``
+     - 20
+   * - ``apb_*``
+     - ``pclk``
+     - 0 to 9.0
+     - 0 to 9.0
+     - ``sg13g2_buf_2``
+     - 20
+   * - ``scan_en``, ``test_mode``, ``scan_in[19:0]``, ``scan_out[19:0]``
+     - ``clk``
+     - 0 to 3.5
+     - 0 to 3.5
+     - ``sg13g2_buf_2``
+     - 10
+   * - ``scan_in[20]``, ``scan_out[20]``
+     - ``pclk``
+     - 0 to 3.5
+     - 0 to 3.5
+     - ``sg13g2_buf_2``
+     - 10
+   * - ``clk``, ``pclk``
+     - 
+     - 
+     - 
+     - ``sg13g2_buf_8``
+     - 
+
+In ``shift`` every data port has 0 to 10 ns of its 40 ns clock. Scan bit 20 is the ``pclk`` chain, so its budget counts from ``pclk``.
+
+Exceptions
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception
+     - Where
+     - Reason
+   * - Case analysis on ``scan_en`` and ``test_mode``
+     - both levels, both modes
+     - Both pins are static in functional use and at 1 for the whole shift.
+   * - Case analysis on ``rst_n`` (and ``presetn`` at the top)
+     - ``shift``
+     - The tester holds the resets high so that the bypassed synchronizers never clear the chains.
+   * - ``set_max_delay 8.695 -ignore_clock_latency`` and ``set_false_path -hold`` between ``clk`` and ``pclk``, both ways
+     - top, both modes
+     - The APB slave meets the core only through its request and acknowledge handshake with two-stage synchronizers, and the address and data are held stable while it crosses. The bound keeps the held data within one core period of the control.
+   * - ``set_max_delay 8.695 -ignore_clock_latency`` and ``set_false_path -hold`` from ``rst_n`` and ``presetn``
+     - top, ``func``
+     - The resets are asserted asynchronously and reach only the first stage of their synchronizers. Their input delay of zero only names the domain.
+
+There are no false paths between whole clocks and no clock groups. The 8.695 ns bound is the longest maximum delay that the specification's limits allow.
+
+Lane port budgets
+-----------------
+
+Every lane port is timed against the lane's own mean clock arrival, with ``sg13g2_buf_2`` on each input, ``sg13g2_buf_8`` on ``clk`` and 10 fF on each output. The budgets follow from what sits outside each port in the top floorplan. We estimate a buffered route at 1.25 ns per mm at the slow corner, which is a little slower than a chain of ``sg13g2_buf_4`` every 200 um, and a register at 0.41 ns from clock to output and 0.39 ns of setup (the scan flop ``sg13g2_sdfrbpq_2`` at the slow corner). We also leave 0.3 ns for the skew between the top's clock tree and the lane's, and add the 5% derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Outside the port
+     - Longest route
+     - Outside delay
+     - Budget
+     - Left in the lane
+   * - ``sym_valid``, ``sym_data``, ``sym_tag``, ``sym_start``, ``time_sync`` (in)
+     - top register beside the lane's pins
+     - 100 um
+     - 0.9 ns
+     - 2.0 ns
+     - 6.4 ns
+   * - ``sym_ready`` (out)
+     - top register beside the lane's pins
+     - 100 um
+     - 0.9 ns
+     - 2.0 ns
+     - 6.4 ns
+   * - ``rst_n`` (in)
+     - top core reset synchronizer in the corner
+     - 1,600 um
+     - 2.9 ns
+     - 3.5 ns
+     - 4.9 ns
+   * - ``ctx_*``, ``rpt_*``, ``cfg_*`` (in and out)
+     - hub register in the corner
+     - 1,910 um
+     - 3.2 ns
+     - 4.0 ns
+     - 4.4 ns
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - top pins, through the corner
+     - 
+     - 
+     - 4.0 ns
+     - 4.4 ns
+
+The symbol stream takes two register stages in the top, one at the top's pins and one beside each lane's pins, so the far lanes' long hop lies between two top registers and the lane only sees the short one. From the register beside the pins the outside delay is 1.05 x (0.41 + 0.1 x 1.25 + 0.3) = 0.9 ns, and into it 1.05 x (0.1 x 1.25 + 0.39 + 0.3) = 0.9 ns, so 2.0 ns leaves a margin of 1.1 ns and the lane has most of the period for its input register.
+
+The hub routes are measured on the top floorplan from the east end of the hub channel, between ``u_stats`` and ``u_ctx``, to each lane's pin groups. The near lanes' groups lie 130 to 800 um away and the far lanes' 1,110 to 1,910 um, the longest being lane 1's configuration group. For that route the outside delay is 1.05 x (0.41 + 1.9 x 1.25 + 0.3) = 3.2 ns on an input, and 1.05 x (1.9 x 1.25 + 0.39 + 0.3) = 3.2 ns on an output, so 4.0 ns leaves 0.7 ns of margin at the top and 8.695 - 0.25 - 4.0 = 4.4 ns inside the lane. At placement the lane's longest hub paths take 3.3 ns (from ``cfg_addr`` to the read data register) and 3.7 ns (to ``rpt_data``), each with 0.7 ns to spare.
+
+The reset reaches all 3,011 flops of the lane through the lane's own buffer tree, which takes about 3 ns at placement. Its outside delay is 1.05 x (0.41 + 1.6 x 1.25 + 0.3) = 2.9 ns, so it gets 3.5 ns and the lane keeps 4.9 ns for its tree and the recovery check.
+
+``scan_en`` and ``test_mode`` are held by case analysis in both modes. ``scan_in`` and ``scan_out`` get the hub budget in ``func``, which binds the first and last flop of each chain once the chains are stitched. In ``shift`` every lane port has 10 ns of the 40 ns clock, as at the top.
+
+Every minimum delay is zero, so each lane port meets hold on its own with no help from the route outside.
+
+Lane floorplan
+--------------
+
+The lane is sized from its first synthesis at the specification's start utilization of 54%. Its cell area counts every flop as a scan flop and leaves out the buffers that mapping adds, since the flow removes those before placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Cells after scan replacement (21,410 logic cells, 3,011 flops)
+     - 363,490 um2
+   * - Three 512x32 SRAMs of 416.64 x 191.34 um
+     - 239,160 um2
+   * - Core at 54%
+     - 1,116,019 um2
+   * - Core, 279 rows by 2,205 sites
+     - 1,058.40 x 1,054.62 um
+   * - Die, with two rows above and below the core
+     - 1,058.40 x 1,069.74 um
+
+The core height is the whole number of 3.78 um rows nearest to a square, and the width is the number of 0.48 um sites that keeps the utilization at or just below 54%. The two rows at the top and bottom keep the cells off the outline, and the core spans the full width so that the abstract obstructs the whole lane.
+
+The capture buffers ``u_cap0`` and ``u_cap1`` sit in R0 against the north edge of the core with 10 um between them, at the east end, so that the ingress has the north-west corner. Their pins are on the bottom edge of the macro and face south. The score map ``u_score`` sits in MX against the south edge under ``u_cap1``, with its pins facing north. Each SRAM has a 10 um halo in which the rows are cut, and beyond its pin edge a 20 um band held at 50% placement density. The band keeps room for the delay cells that hold repair adds on every SRAM input, about 76 of them for each macro.
+
+All 191 signal pins are on the west edge on Metal3, six tracks (2.52 um) apart, from the north end down in these groups, with four pitches between groups:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Ports
+   * - symbols
+     - ``sym_valid``, ``sym_ready``, ``sym_start``, ``sym_tag``, ``sym_data``
+   * - time base
+     - ``time_sync``
+   * - clock and reset
+     - ``clk``, ``rst_n``
+   * - context
+     - ``ctx_req_valid``, ``ctx_req_ready``, ``ctx_req_tag``, ``ctx_rsp_valid``, ``ctx_rsp_data``
+   * - report
+     - ``rpt_valid``, ``rpt_ready``, ``rpt_last``, ``rpt_data``
+   * - configuration
+     - ``cfg_valid``, ``cfg_write``, ``cfg_ready``, ``cfg_addr``, ``cfg_wdata``, ``cfg_rdata``
+   * - scan
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+
+The column runs 540 um down from the north end. Every pin lies on the top's Metal3 tracks in R0 and R180, because the lane's height is a whole number of rows, and a row is nine Metal3 tracks.
+
+The lane routes signals on Metal2 to Metal5. Its grid has Metal1 rails, TopMetal1 straps 2.2 um wide at a 75.6 um pitch, which are also the lane's supply pins, and Metal5 straps 2.0 um wide at a 20 um pitch over each SRAM, which reach the SRAM's upright Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``).
+
+Top floorplan
+-------------
+
+Every top figure follows from the lane's outline (W = 1,058.40 um, H = 1,069.74 um), a spine S = 120 um wide and a gap G = 37.8 um (ten rows) between lanes. The outline is an L, and the channelizer's notch lies outside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - x (um)
+     - y (um)
+   * - corner
+     - 0 to W = 1,058.40
+     - 0 to 2H + 2G = 2,215.08
+   * - lane 0 (R180)
+     - 0 to 1,058.40
+     - 2,215.08 to 3,284.82
+   * - lane 1 (R180)
+     - 0 to 1,058.40
+     - 3,322.62 to 4,392.36
+   * - spine
+     - 1,058.40 to 1,178.40
+     - 0 to 4,392.36
+   * - lane 2 (R0)
+     - 1,178.40 to 2,236.80
+     - 0 to 1,069.74
+   * - lane 3 (R0)
+     - 1,178.40 to 2,236.80
+     - 1,107.54 to 2,177.28
+   * - notch, outside the outline
+     - 1,178.40 to 2,236.80
+     - 2,215.08 to 4,392.36
+
+The bounding rectangle is 2W + S = 2,236.80 um by 4H + 3G = 4,392.36 um, and the notch takes 23.5% of it. The gaps between lanes 0 and 1 and between lanes 2 and 3, and the strip above lane 3, are each 37.8 um, within the 40 um limit. Every lane origin lies on the 3.78 um row and 0.48 um site grid. In R180 a lane's pins face east onto the spine with its symbol group at the south end, and in R0 they face west with the symbol group at the north end, so both near lanes have their symbol pins next to the notch's inner corner.
+
+``u_ctx`` (R0) and ``u_stats`` (MX) sit at the east side of the corner, one above the other, with their pin edges facing across a 150 um hub channel. ``u_ctx`` is 10 um below the corner's top edge. ``u_log`` (MX) sits 60 um above the bottom edge with its pins up, which leaves a channel for the bottom pins.
+
+Streams 0 and 1 enter on the notch's vertical edge on Metal3, starting just above its inner corner, and streams 2 and 3 on its horizontal edge on Metal2, starting just east of the corner. Each stream is one block of 26 pins in the order valid, ready, start, tag, data. Clocks, resets, APB, log and scan pins sit on the bottom edge under the corner on Metal2, 4.8 um apart, in the groups scan, APB, core clock and reset, and log.
+
+The top routes signals on Metal2 to TopMetal1. The lane abstracts obstruct Metal1 to TopMetal1 over their whole outline, so no top signal crosses a lane. The top grid has Metal1 rails and TopMetal1 straps where the top has rows, TopMetal2 straps 5 um wide at a 75.6 um pitch over the whole L, which are the top's supply pins at the outline, Metal5 straps over each SRAM, and vias from TopMetal2 down to every lane's TopMetal1 supply pins where they cross. The row under the notch's lower edge is blocked, because pdngen lays no rail along that edge.
+
+At placement the top's own cells take about 181,000 um2, under a tenth of the corner's area outside its SRAMs. That leaves the corner and the spine room for the clock tree, hold repair and the repeaters of the long routes.
+
+Scan plan
+---------
+
+Every flop becomes a scan flop before the power grid is built, and its scan enable joins ``scan_en`` at the same time. The chains are stitched after placement, by location: four in each lane on ``scan_in[3:0]`` and ``scan_out[3:0]``, about 750 flops each, and at the top four on ``clk`` (``scan_in[19:16]``) and one on ``pclk`` (``scan_in[20]``). No chain ends on a synchronizer's first stage. Until the chains are stitched, the scan data pins are the only endpoints that the flow lets stay unconstrained.
+
+Checks
+------
+
+``scripts/check_floorplan.tcl`` holds a placed level and the flow's settings to the figures on this page. For the lane it checks the start utilization against 54% within 0.01, the outline grid and aspect, the SRAMs' edges and orientations, the halos and hold-cell bands, the pin edge and the symbol group's place, the supply pin and grid layers, the signal layers, the scan ports, and that every flop is a scan flop on ``scan_en``. For the top it checks the L and the notch, the lanes' orientations, origins and gaps, the SRAMs' order and orientations, the pin edges and the same supply and scan items. CI runs it on the lane. ``tests/cases/check_floorplan_wrong_utilization.tcl`` sets a start utilization of 60%, and the check must fail with it.

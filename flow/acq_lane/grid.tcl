@@ -1,0 +1,13 @@
+# Lane grid
+
+# Metal1 rails, and TopMetal1 straps that are also the lane's supply pins
+define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
+add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch -offset $strap_offset -extend_to_boundary
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+# Metal5 straps over every SRAM reach its upright Metal4 supply pins.
+define_pdn_grid -name memories -macro -cells $memory -grid_over_boundary -halo $macro_halo
+add_pdn_stripe -grid memories -layer Metal5 -width $macro_strap_width -pitch $macro_strap_pitch -offset [expr {$macro_strap_pitch / 2}]
+add_pdn_connect -grid memories -layers {Metal4 Metal5}
+add_pdn_connect -grid memories -layers {Metal5 TopMetal1}

@@ -1,0 +1,44 @@
+# Lane partition settings, by stage
+
+set top acq_lane
+set threads 4
+
+# synthesis
+set units {lane_ingress lane_ctx lane_refgen lane_rotator lane_corr lane_peak lane_est lane_report lane_regs}
+set black_boxes {}
+set black_box_parameters {}
+set clock_period 8.695
+
+# floorplan
+set utilization 0.54
+set core_margin_rows 2
+set core_margin_sites 0
+set memory RM_IHPSG13_1P_512x32_c2_bm_bist
+set macro_halo 10.0
+set macro_gap 10.0
+set hold_band 20.0
+set hold_band_density 50
+set pin_layer Metal3
+set pin_pitch_tracks 6
+set pin_group_gap 4
+
+# scan
+set scan_chains 4
+set scan_enable scan_en
+
+# power grid
+set rail_width 0.44
+set strap_width 2.2
+set strap_pitch 75.6
+set strap_offset 13.6
+set macro_strap_width 2.0
+set macro_strap_pitch 20.0
+set supply_pin_layer TopMetal1
+
+# placement
+set signal_layers Metal2-Metal5
+set clock_layers Metal2-Metal5
+set top_signal_layer Metal5
+set routability_driven 1
+set place_density 0.70
+set setup_margin 0.05

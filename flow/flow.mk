@@ -1,0 +1,111 @@
+# Physical flow for acq_lane and dacnis_acq, one content-stamped stage a target
+
+FLOW_PYTHON ?= python3
+OPENROAD ?= openroad
+YOSYS ?= yosys
+FLOW_STAMP := $(FLOW_PYTHON) flow/stamp.py
+
+LANE_BUILD ?= build/acq_lane
+TOP_BUILD ?= build/dacnis_acq
+LANE_DESIGN ?= designs/acq_lane.json
+TOP_DESIGN ?= designs/dacnis_acq.json
+
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_CELLS := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef \
+  $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+kit_memory = $(KIT_REF)/sg13g2_sram/lef/$(1).lef \
+  $(KIT_REF)/sg13g2_sram/lib/$(1)_slow_1p08V_125C.lib \
+  $(KIT_REF)/sg13g2_sram/lib/$(1)_typ_1p20V_25C.lib \
+  $(KIT_REF)/sg13g2_sram/lib/$(1)_fast_1p32V_m55C.lib
+LANE_KIT := $(KIT_CELLS) $(call kit_memory,RM_IHPSG13_1P_512x32_c2_bm_bist)
+TOP_KIT := $(KIT_CELLS) $(call kit_memory,RM_IHPSG13_1P_512x64_c2_bm_bist)
+SYNTH_KIT := $(KIT_CELLS) $(call kit_memory,RM_IHPSG13_1P_512x32_c2_bm_bist) $(call kit_memory,RM_IHPSG13_1P_512x64_c2_bm_bist)
+
+SYNTH_SCRIPTS := flow/synth.tcl flow/abc.script flow/unit_cells.py flow/design_sources.py
+SESSION_SCRIPTS := flow/open.tcl flow/rc.tcl
+
+LANE_ENV := env LEVEL=acq_lane BUILD=$(LANE_BUILD) DESIGN=$(LANE_DESIGN)
+TOP_ENV := env LEVEL=dacnis_acq BUILD=$(TOP_BUILD) DESIGN=$(TOP_DESIGN) LANE_VIEWS=$(LANE_BUILD)
+LANE_VIEWS := $(LANE_BUILD)/acq_lane.lef $(LANE_BUILD)/acq_lane_slow.lib $(LANE_BUILD)/acq_lane_typ.lib $(LANE_BUILD)/acq_lane_fast.lib
+
+.PHONY: flow flow-ci lane-synth lane-floorplan lane-pdn lane-place lane-views \
+  top-synth top-floorplan top-pdn top-place check-floorplan check-floorplan-top check-floorplan-case
+
+flow: lane-views top-place check-floorplan check-floorplan-top
+
+# The partition through placement, as CI runs it
+flow-ci: lane-place check-floorplan
+
+# lane
+lane-synth:
+	$(FLOW_STAMP) $(LANE_BUILD)/1_synth --design $(LANE_DESIGN) \
+	  --inputs $(SYNTH_SCRIPTS) flow/acq_lane/settings.tcl $(SYNTH_KIT) \
+	  --outputs $(LANE_BUILD)/1_synth.v \
+	  -- $(LANE_ENV) $(YOSYS) -c flow/synth.tcl
+
+lane-floorplan: lane-synth
+	$(FLOW_STAMP) $(LANE_BUILD)/2_floorplan \
+	  --inputs $(LANE_BUILD)/1_synth.v flow/floorplan.tcl flow/acq_lane/floorplan.tcl flow/acq_lane/settings.tcl $(SESSION_SCRIPTS) $(LANE_KIT) \
+	  --outputs $(LANE_BUILD)/2_floorplan.odb \
+	  -- $(LANE_ENV) $(OPENROAD) -no_init -exit flow/floorplan.tcl
+
+lane-pdn: lane-floorplan
+	$(FLOW_STAMP) $(LANE_BUILD)/3_pdn \
+	  --inputs $(LANE_BUILD)/2_floorplan.odb flow/pdn.tcl flow/acq_lane/grid.tcl flow/acq_lane/settings.tcl $(SESSION_SCRIPTS) $(LANE_KIT) \
+	  --outputs $(LANE_BUILD)/3_pdn.odb \
+	  -- $(LANE_ENV) $(OPENROAD) -no_init -exit flow/pdn.tcl
+
+lane-place: lane-pdn
+	$(FLOW_STAMP) $(LANE_BUILD)/4_place \
+	  --inputs $(LANE_BUILD)/3_pdn.odb flow/place.tcl constraints/acq_lane.sdc /opt/signoff/sdc.tcl flow/acq_lane/settings.tcl $(SESSION_SCRIPTS) $(LANE_KIT) \
+	  --outputs $(LANE_BUILD)/4_place.odb \
+	  -- $(LANE_ENV) $(OPENROAD) -no_init -exit flow/place.tcl
+
+# one session a corner, one after another
+lane-views: lane-place
+	for corner in slow typ fast; do \
+	  $(FLOW_STAMP) $(LANE_BUILD)/5_views_$$corner \
+	    --inputs $(LANE_BUILD)/4_place.odb flow/views.tcl constraints/acq_lane.sdc /opt/signoff/sdc.tcl flow/acq_lane/settings.tcl $(SESSION_SCRIPTS) $(LANE_KIT) \
+	    --outputs $(LANE_BUILD)/acq_lane_$$corner.lib \
+	    -- $(LANE_ENV) CORNER=$$corner $(OPENROAD) -no_init -exit flow/views.tcl || exit 1; \
+	done
+
+# top
+top-synth:
+	$(FLOW_STAMP) $(TOP_BUILD)/1_synth --design $(TOP_DESIGN) \
+	  --inputs $(SYNTH_SCRIPTS) flow/dacnis_acq/settings.tcl $(SYNTH_KIT) \
+	  --outputs $(TOP_BUILD)/1_synth.v \
+	  -- $(TOP_ENV) $(YOSYS) -c flow/synth.tcl
+
+top-floorplan: top-synth lane-views
+	$(FLOW_STAMP) $(TOP_BUILD)/2_floorplan \
+	  --inputs $(TOP_BUILD)/1_synth.v $(LANE_VIEWS) flow/floorplan.tcl flow/dacnis_acq/floorplan.tcl flow/dacnis_acq/settings.tcl $(SESSION_SCRIPTS) $(TOP_KIT) \
+	  --outputs $(TOP_BUILD)/2_floorplan.odb \
+	  -- $(TOP_ENV) $(OPENROAD) -no_init -exit flow/floorplan.tcl
+
+top-pdn: top-floorplan
+	$(FLOW_STAMP) $(TOP_BUILD)/3_pdn \
+	  --inputs $(TOP_BUILD)/2_floorplan.odb $(LANE_VIEWS) flow/pdn.tcl flow/dacnis_acq/grid.tcl flow/dacnis_acq/settings.tcl $(SESSION_SCRIPTS) $(TOP_KIT) \
+	  --outputs $(TOP_BUILD)/3_pdn.odb \
+	  -- $(TOP_ENV) $(OPENROAD) -no_init -exit flow/pdn.tcl
+
+top-place: top-pdn
+	$(FLOW_STAMP) $(TOP_BUILD)/4_place \
+	  --inputs $(TOP_BUILD)/3_pdn.odb $(LANE_VIEWS) flow/place.tcl constraints/dacnis_acq.sdc /opt/signoff/sdc.tcl flow/dacnis_acq/settings.tcl $(SESSION_SCRIPTS) $(TOP_KIT) \
+	  --outputs $(TOP_BUILD)/4_place.odb \
+	  -- $(TOP_ENV) $(OPENROAD) -no_init -exit flow/place.tcl
+
+# floorplan and scan targets of each placed level
+check-floorplan: lane-place
+	$(LANE_ENV) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+
+check-floorplan-top: top-place
+	$(TOP_ENV) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+
+# the check must reject a deliberately wrong setting
+check-floorplan-case: lane-place
+	! $(LANE_ENV) CHECK_SETTINGS=tests/cases/check_floorplan_wrong_utilization.tcl \
+	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl

@@ -1,0 +1,94 @@
+# Placement stage
+source flow/open.tcl
+read_db $build/3_pdn.odb
+read_constraints func
+source flow/rc.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+check_constraints 4_place
+
+# cells that repair must not pick
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp sg13g2_fill* sg13g2_decap* sg13g2_tie*}
+
+# A buffer at every port that switches. buffer_ports leaves out the inputs
+# under case analysis, and insert_buffer crashes on a flat netlist, so those
+# get their buffer through odb.
+proc buffer_input {term} {
+  set block [ord::get_db_block]
+  set port_net [$term getNet]
+  set name [string map {[ _ ] _} [$term getName]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] input_$name]
+  set buffered [odb::dbNet_create $block ${name}_buffered]
+  foreach load [$port_net getITerms] { $load connect $buffered }
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm X] connect $buffered
+}
+
+buffer_ports -inputs -outputs
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+}
+foreach term [[ord::get_db_block] getBTerms] {
+  if {[$term getIoType] ne "INPUT" || [$term getSigType] in {POWER GROUND} || [$term getName] in $clock_ports} continue
+  set loads [[$term getNet] getITerms]
+  if {[llength $loads] == 0} continue
+  set first [[[lindex $loads 0] getInst] getMaster]
+  if {[llength $loads] == 1 && [string match sg13g2_buf_* [$first getName]]} continue
+  buffer_input $term
+}
+
+set placement_options [list -timing_driven -density $place_density]
+if {$routability_driven} { lappend placement_options -routability_driven }
+global_placement {*}$placement_options
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+
+# Setup repair can string rebuffers along a side path and then fail on that
+# path. Every rebuffer that another rebuffer drives is taken out, and the
+# second pass repairs without adding buffers.
+set chained {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match rebuffer* [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    foreach driver [[$iterm getNet] getITerms] {
+      if {[$driver isOutputSignal] && [string match rebuffer* [[$driver getInst] getName]]} {
+        lappend chained [$inst getName]
+      }
+    }
+  }
+}
+puts "chained rebuffers: [llength $chained]"
+if {[llength $chained]} {
+  remove_buffers {*}$chained
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin $setup_margin -skip_buffering
+}
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+global_connect
+check_macros
+check_supplies
+
+# results
+estimate_parasitics -placement
+set timing $build/reports/4_place_timing.rpt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 > $timing
+report_checks -path_delay min -group_path_count 5 -digits 3 >> $timing
+set summary $build/reports/4_place_summary.rpt
+set handle [open $summary w]
+foreach corner $corners {
+  foreach delay {max min} {
+    set slack [worst_slack -$delay -corner $corner]
+    set total [total_negative_slack -$delay -corner $corner]
+    puts $handle [format "%-5s %s worst %.3f total %.3f" $corner [dict get {max setup min hold} $delay] $slack $total]
+  }
+}
+close $handle
+tee -quiet -append -file $summary {report_design_area}
+tee -quiet -append -file $summary {report_cell_usage}
+save 4_place

@@ -1,0 +1,75 @@
+# Synthesis of one level
+yosys -import
+
+set level $::env(LEVEL)
+set build $::env(BUILD)
+source flow/$level/settings.tcl
+file mkdir $build/reports
+
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set cells $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set memories [lmap name {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist} {
+  string cat $kit/sg13g2_sram/lib/ $name _slow_1p08V_125C.lib
+}]
+
+# Cells that mapping must leave alone. Clock gates come only from the RTL,
+# scan flops only from scan replacement, delay cells only from hold repair.
+set dont_use {
+  sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+  sg13g2_sdf* sg13g2_dlygate* sg13g2_ebufn* sg13g2_einvn*
+  sg13g2_antennanp sg13g2_fill* sg13g2_decap* sg13g2_tie*
+}
+set dont_use_args {}
+foreach pattern $dont_use { lappend dont_use_args -dont_use $pattern }
+
+# kit cells and macros as black boxes
+read_liberty -lib -overwrite $cells
+foreach lib $memories { read_liberty -lib -overwrite $lib }
+
+# design sources
+set sources [exec python3 flow/design_sources.py $::env(DESIGN)]
+set blackbox_args {}
+foreach module $black_boxes { lappend blackbox_args --blackboxed-module $module }
+read_slang --keep-hierarchy --ignore-assertions --top $top {*}$blackbox_args {*}$sources
+setattr -unset init
+
+hierarchy -check -top $top
+synth -top $top -run :fine
+synth -top $top -run fine:check
+
+# Name every flop after the register it holds, so that equivalence and the
+# scan chain listing can find it.
+splitnets
+yosys rename -wire {t:*DFF*}
+opt_clean
+
+# mapping at the slow corner
+dfflibmap -liberty $cells {*}$dont_use_args
+opt
+set period_ps [expr {round($clock_period * 1000)}]
+set constraints $build/abc.constr
+set handle [open $constraints w]
+puts $handle "set_driving_cell sg13g2_buf_4"
+puts $handle "set_load 6.0"
+close $handle
+abc -script flow/abc.script -liberty $cells {*}$dont_use_args -D $period_ps -constr $constraints
+setundef -zero
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
+
+# unit report
+tee -q -o $build/reports/synth_stat.json stat -json -liberty $cells {*}[concat {*}[lmap lib $memories {list -liberty $lib}]]
+exec python3 flow/unit_cells.py $build/reports/synth_stat.json $top $cells {*}$memories {*}$units > $build/reports/synth_units.txt
+
+# flat netlist, with black boxes as plain cells
+foreach module $black_boxes {
+  foreach parameter $black_box_parameters {
+    yosys setparam -unset $parameter t:$module
+  }
+}
+flatten
+opt_clean -purge
+tee -o $build/reports/synth_check.txt check -assert
+tee -q -o $build/reports/synth_stat.txt stat -liberty $cells
+write_verilog -noattr -noexpr -nohex -nodec $build/1_synth.v

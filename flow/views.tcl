@@ -1,0 +1,24 @@
+# Lane views for the top
+
+# Each corner gets a session of its own, because with several corners loaded
+# every view takes the slow corner's clock to output.
+set only_corner $::env(CORNER)
+source flow/open.tcl
+read_db $build/4_place.odb
+
+# The SDC's port drivers stay out of the views, since write_timing_model
+# would count the clock driver into every arc; derates stay out too, because
+# the top applies its own to the lane's arcs.
+rename set_driving_cell sdc_set_driving_cell
+proc set_driving_cell {args} {}
+read_constraints func
+rename set_driving_cell {}
+rename sdc_set_driving_cell set_driving_cell
+unset_timing_derate
+
+source flow/rc.tcl
+estimate_parasitics -placement
+write_timing_model -library_name acq_lane_$only_corner -cell_name acq_lane $build/acq_lane_$only_corner.lib
+if {$only_corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $build/acq_lane.lef
+}
