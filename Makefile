@@ -1,0 +1,40 @@
+# Dacnis-ACQ build. `make` rebuilds every result from the committed files;
+# each flow stage is skipped while the content of its inputs is unchanged.
+
+SHELL := bash
+PYTHON ?= python3
+SIGNOFF ?= signoff
+JOBS ?= 8
+
+.DEFAULT_GOAL := all
+
+include flow/flow.mk
+
+.PHONY: all cases model-test bench-lane bench-top mutants-lane mutants-top early-lane early-top ci
+
+all: flow
+
+# model and generated cases
+cases:
+	$(PYTHON) model/make_lane_cases.py
+	$(PYTHON) model/make_top_cases.py
+
+model-test:
+	$(PYTHON) -m unittest discover -s model -p "test_*.py"
+
+# function checks by the sign-off command
+bench-lane:
+	$(SIGNOFF) run signoff/acq_lane.toml --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/acq_lane.function
+
+bench-top:
+	$(SIGNOFF) run signoff/dacnis_acq.toml --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/dacnis_acq.function
+
+# constraints and taps before routing
+early-lane: lane-place
+	$(SIGNOFF) run signoff/acq_lane.toml --early $(LANE_BUILD)/4_place.odb -j $(JOBS) --out build/signoff/acq_lane.early
+
+early-top: top-place
+	$(SIGNOFF) run signoff/dacnis_acq.toml --early $(TOP_BUILD)/4_place.odb -j $(JOBS) --out build/signoff/dacnis_acq.early
+
+ci:
+	bash .ci/run
