@@ -10,7 +10,7 @@ JOBS ?= 8
 
 include flow/flow.mk
 
-.PHONY: all cases model-test bench-lane bench-top mutants-lane mutants-top early-lane early-top ci
+.PHONY: all pictures cases model-test bench-lane bench-top mutants-lane mutants-top early-lane early-top ci
 
 all: flow
 
@@ -38,3 +38,10 @@ early-top: top-place
 
 ci:
 	bash .ci/run
+
+# layout pictures of the placed levels (doc/images)
+pictures: lane-place top-place
+	env ODB=$(LANE_BUILD)/4_place.odb CSV=$(LANE_BUILD)/4_place_boxes.csv $(OPENROAD) -no_init -exit scripts/layout_cells.tcl
+	klayout -zz -rd boxes=$(LANE_BUILD)/4_place_boxes.csv -rd picture=doc/images/acq_lane_placed.png -rd width=500 -rd height=505 -r scripts/layout_picture.py
+	env ODB=$(TOP_BUILD)/4_place.odb CSV=$(TOP_BUILD)/4_place_boxes.csv $(OPENROAD) -no_init -exit scripts/layout_cells.tcl
+	klayout -zz -rd boxes=$(TOP_BUILD)/4_place_boxes.csv -rd picture=doc/images/dacnis_acq_placed.png -rd width=300 -rd height=590 -r scripts/layout_picture.py

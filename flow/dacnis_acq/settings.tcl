@@ -21,7 +21,7 @@ set macro_halo 10.0
 set lane_halo_x 4.8
 set lane_halo_y 3.78
 set symbol_pin_pitch_tracks 6
-set bottom_pin_pitch 4.8
+set bottom_pin_pitch 3.36
 
 # scan
 set scan_enable scan_en
@@ -46,3 +46,15 @@ set clock_layers Metal2-TopMetal1
 set routability_driven 0
 set place_density 0.50
 set setup_margin 0.05
+
+# clock tree
+set cts_root_buffer sg13g2_buf_16
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8}
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffer_distance 100
+set hold_margin 0.08
+
+# routing
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set protected_blocks {acq_lane}

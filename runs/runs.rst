@@ -1,0 +1,60 @@
+Dacnis-ACQ runs
+===============
+
+One row a run that decided something. Setup and hold are the worst slack at the slow corner (hold also at the fast corner where given), with ideal clocks before the clock tree. Area is the placed standard-cell and macro area. Overflow and DRC are blank until a run routes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - Setup WNS / TNS (ns)
+     - Hold WNS slow / fast (ns)
+     - Overflow
+     - DRC
+     - Area (um2), utilization
+     - Record
+   * - trial-16
+     - before fc33220
+     - ``acq_lane``, 16 datapaths
+     - global placement
+     - -1.046 / n.r., then -0.166 / -0.282
+     - -0.605 / -0.258
+     - 
+     - 
+     - core 1,058.40 x 1,054.62 um, 55%
+     - Rebuffer chains, trial at 16 datapaths
+   * - trial-16
+     - before fc33220
+     - ``dacnis_acq``
+     - global placement
+     - +1.046 / 0
+     - -0.760 / -0.316
+     - 
+     - 
+     - 2,236.80 x 4,392.36 um L
+     - Top placement on the L outline
+   * - trial-8
+     - fc33220
+     - ``acq_lane``, 8 datapaths
+     - global placement
+     - -0.075 / -0.104
+     - -0.603 / -0.258
+     - 
+     - 
+     - 550,177, 55% (core 1,001.76 x 997.92 um)
+     - Datapath count
+   * - trial-8
+     - fc33220
+     - ``dacnis_acq``
+     - global placement
+     - +1.015 / 0
+     - -0.759 / -0.316
+     - 
+     - 
+     - 4,690,134, 53% (2,123.52 x 4,165.56 um L)
+     - Top placement on the L outline
+
+n.r. means not recorded. The hold misses before the clock tree are all SRAM inputs fed straight from the wrapper's pin registers, as the specification expects (about 0.65 ns of delay a pin is still to be added).
