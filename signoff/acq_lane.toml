@@ -59,3 +59,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace plain ones before the power grid and the chains are stitched by location after placement"
+
+[[coverage.exclude]]
+module = "lane_ctx"
+text = ["default: state <= IDLE"]
+reason = "no input leads to the unused state code 7; the arm stays so that the case is complete"

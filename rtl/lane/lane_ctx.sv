@@ -64,7 +64,9 @@ module lane_ctx (
   logic       release_buffer;
 
   assign next_buffer = &buffer_held ? older : buffer_held[1];
-  assign answer = ctx_rsp_valid & ((state == REQUEST) | (state == RESPONSE));
+  // The top answers only after it has taken the request, so a response can
+  // arrive in RESPONSE alone.
+  assign answer = ctx_rsp_valid & (state == RESPONSE);
   assign grant = answer & ctx_rsp_grant;
   assign refusal = answer & ~ctx_rsp_grant;
   assign swept = (state == SWEEP) & corr_done;
@@ -87,11 +89,7 @@ module lane_ctx (
           end
         end
         REQUEST: begin
-          if (grant)
-            state <= SWEEP;
-          else if (refusal)
-            state <= IDLE;
-          else if (ctx_req_ready)
+          if (ctx_req_ready)
             state <= RESPONSE;
         end
         RESPONSE: begin

@@ -71,6 +71,9 @@ module lane_est (
   localparam logic [18:0] PILOT_COUNT = 19'd900;
   localparam logic [14:0] SCRAMBLER_SEED = 15'h4A95;
 
+  // PILOT_COUNT bit of the step after the one in count
+  localparam logic [19:0] PILOT_NEXT = {PILOT_COUNT, 1'b0};
+
   // scrambler state at the first chip symbol, k = 68
   localparam logic [14:0] SCRAMBLER_CHIPS = 15'h1136;
 
@@ -89,7 +92,23 @@ module lane_est (
   localparam logic [15:0] COARSE_INCREMENT_STEP = 16'hFCC0;
   localparam logic [15:0] FINE_INCREMENT_STEP = 16'hFF30;
 
+  // Registered decode of the states that steer the pass sums and the
+  // shift-add accumulator, so that their wide adders start from flip-flops.
+  typedef struct packed {
+    logic chips;
+    logic pilots;
+    logic combine;
+    logic multiply;
+    logic den;
+    logic num_norm;
+    logic den_norm;
+    logic turn;
+    logic cordic;
+  } mode_t;
+
   state_t      state;
+  state_t      state_next;
+  mode_t       mode;
   logic        gated_clk;
   logic [9:0]  count;
   logic [5:0]  step;
@@ -106,7 +125,7 @@ module lane_est (
     .gated_clk   (gated_clk)
   );
 
-  assign symbol_pass = (state == CHIPS) | (state == PILOTS);
+  assign symbol_pass = mode.chips | mode.pilots;
 
   // read requests
   logic       symbol_issue;
@@ -122,12 +141,12 @@ module lane_est (
   logic       chip_write;
   logic       write_chip;
   token_t     next_token;
-  token_t     token [4];
+  token_t [3:0] token;
   logic       next_score_req;
   logic       next_score_write;
   logic [8:0] next_score_addr;
 
-  assign symbol_issue = ((state == CHIPS) & (count != CHIP_SYMBOLS)) | ((state == PILOTS) & pace & (count != HEADER_SYMBOLS));
+  assign symbol_issue = (mode.chips & (count != CHIP_SYMBOLS)) | (mode.pilots & pace & (count != HEADER_SYMBOLS));
 
   // A search step takes 328 cycles. Stage A and then stage B read a group of
   // four in cycles 8j to 8j+3 and write the group read 12 cycles earlier in
@@ -189,18 +208,13 @@ module lane_est (
       score_req <= 1'b0;
       score_write <= 1'b0;
       write_chip <= 1'b0;
-      for (int stage = 0; stage < 4; stage++) begin
-        token[stage] <= '0;
-      end
+      token <= '0;
     end else begin
       cap_rd_req <= symbol_issue;
       score_req <= next_score_req;
       score_write <= next_score_write;
       write_chip <= chip_write;
-      token[0] <= next_token;
-      for (int stage = 1; stage < 4; stage++) begin
-        token[stage] <= token[stage - 1];
-      end
+      token <= {token[2:0], next_token};
     end
   end
 
@@ -294,12 +308,12 @@ module lane_est (
   assign arrive = rot_out_valid & symbol_pass;
   assign z_i = rot_out_i[8:0];
   assign z_q = rot_out_q[8:0];
-  assign chip_negative = (state == PILOTS) & ~known & (^(modcod[6:1] & chip));
+  assign chip_negative = mode.pilots & ~known & (^(modcod[6:1] & chip));
   assign flip = scrambler[0] ^ chip_negative;
   assign pass_last = arrive & ~known & (segment == 7'd12) & (chip == 6'd63);
-  assign chip_write = (state == CHIPS) & arrive & ~known & (segment == 7'd12);
-  assign clear_sum = (segment == 7'd0) & (known | (state == CHIPS) | (chip == 6'd0));
-  assign take_known = (state == PILOTS) & arrive & ~known & (segment == 7'd0) & (chip == 6'd0);
+  assign chip_write = mode.chips & arrive & ~known & (segment == 7'd12);
+  assign clear_sum = (segment == 7'd0) & (known | mode.chips | (chip == 6'd0));
+  assign take_known = mode.pilots & arrive & ~known & (segment == 7'd0) & (chip == 6'd0);
 
   always_ff @(posedge gated_clk) begin
     if (state == IDLE || state == PILOT_SETUP) begin
@@ -345,10 +359,19 @@ module lane_est (
 
   // A vector with a negative I is turned by two quarter turns, (x, y) to
   // (-y, x) twice, which negates it on the CORDIC adders.
-  assign turn = (state == TURN) & ((count[0] == 1'b0) | sum_i[19]);
-  assign rotate_vector = turn | (state == CORDIC);
-  assign cordic_up = (state == CORDIC) & ~sum_q[19];
-  assign shift = (state == CORDIC) ? count[3:0] : 4'd0;
+  assign turn = mode.turn & ((count[0] == 1'b0) | sum_i[19]);
+  assign rotate_vector = turn | mode.cordic;
+  assign cordic_up = mode.cordic & ~sum_q[19];
+
+  // The CORDIC shift follows count in a register of its own, which keeps
+  // the barrel shifters off count's fanout. It is zero for the quarter turns.
+  always_ff @(posedge gated_clk) begin
+    if (mode.cordic) begin
+      shift <= shift + 4'd1;
+    end else begin
+      shift <= '0;
+    end
+  end
 
   always_comb begin
     if (rotate_vector) begin
@@ -358,7 +381,7 @@ module lane_est (
       subtract_q = cordic_up;
       base_i = turn ? 20'sd0 : sum_i;
       base_q = turn ? 20'sd0 : sum_q;
-    end else if (state == COMBINE) begin
+    end else if (mode.combine) begin
       operand_i = sum_i;
       operand_q = sum_q;
       subtract_i = polarity;
@@ -376,7 +399,7 @@ module lane_est (
   end
 
   always_ff @(posedge gated_clk) begin
-    if (arrive || rotate_vector || state == COMBINE) begin
+    if (arrive || rotate_vector || mode.combine) begin
       sum_i <= base_i + (operand_i ^ {20{subtract_i}}) + 20'(subtract_i);
       sum_q <= base_q + (operand_q ^ {20{subtract_q}}) + 20'(subtract_q);
     end
@@ -404,8 +427,8 @@ module lane_est (
       square_second <= 1'b0;
       square_pending <= 1'b0;
     end else begin
-      square_second <= arrive & (state == PILOTS);
-      square_pending <= (arrive & (state == PILOTS)) | square_second;
+      square_second <= arrive & mode.pilots;
+      square_pending <= (arrive & mode.pilots) | square_second;
     end
   end
 
@@ -486,7 +509,7 @@ module lane_est (
   assign larger = y_i_larger ? y_abs_i : y_abs_q;
   assign quarter = y_i_larger ? y_abs_q[14:2] : y_abs_i[14:2];
   assign mag = 16'(larger) + 16'(quarter) + 16'(quarter[12:1]);
-  assign stage_start = (state == CHIPS & pass_last) | (state == RETUNE & (frequency_index + 8'sd5 == best_frequency));
+  assign stage_start = (mode.chips & pass_last) | ((state == RETUNE) & (frequency_index + 8'sd5 == best_frequency));
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -507,7 +530,7 @@ module lane_est (
   // start while the search is idle. A zero best at the first frequency and
   // index 0 stands for the first coefficient until a larger one arrives.
   always_ff @(posedge gated_clk) begin
-    if (state == CHIPS) begin
+    if (mode.chips) begin
       result_count <= '0;
       frequency_index <= COARSE_FIRST;
     end else if (state == SEARCH_END && !fine && count == LAST_DRAIN_CYCLE) begin
@@ -524,7 +547,7 @@ module lane_est (
     if (stage_start) begin
       best_mag <= '0;
       best_index <= '0;
-      best_frequency <= (state == CHIPS) ? COARSE_FIRST : frequency_index;
+      best_frequency <= mode.chips ? COARSE_FIRST : frequency_index;
     end else if (y_valid && mag > best_mag) begin
       best_mag <= mag;
       best_index <= {result_count[1:0], result_count[5:2]};
@@ -533,7 +556,10 @@ module lane_est (
   end
 
   // Shift-add products, most significant multiplier bit first. No rotated
-  // symbol exceeds a power of 32,580, so num and den stay below 2^35.
+  // symbol exceeds a power of 32,580, so num and den stay below 2^35. A
+  // product step takes three cycles, doubling with the pilot count term
+  // (zero for C.K and num) and then the I and Q rails. The bit and sign of
+  // each term are decoded a cycle ahead, which keeps count off the adder.
   logic signed [35:0] acc;
   logic [35:0]        acc_next;
   logic [35:0]        mac_base;
@@ -543,11 +569,16 @@ module lane_est (
   logic [17:0]        high_sum_carry;
   logic signed [25:0] mac_operand;
   logic [18:0]        multiplier;
+  logic               next_term_bit;
+  logic               term_bit;
+  logic               term_negate;
+  logic               first_phase;
   logic               rail_q;
   logic               mac_bit;
   logic               mac_negate;
   logic               mac_double;
   logic               mac_last;
+  logic               mac_end;
   logic               sign_weight;
   logic               acc_zero;
   logic               normalized;
@@ -559,58 +590,59 @@ module lane_est (
   logic signed [15:0] level_wide;
 
   assign sign_weight = (count[4:0] == 5'd18);
-  assign rail_q = (state == DEN) ? (mac_phase == 2'd2) : (mac_phase == 2'd1);
+  assign first_phase = (mac_phase == 2'd0);
+  assign rail_q = (mac_phase == 2'd2);
   assign mac_last = rail_q;
   assign acc_zero = (acc == 36'sd0);
   assign polarity = acc[35];
   assign normalized = acc_zero | acc[34];
-  assign num_found = (state == NUM_NORM) & normalized;
-  assign den_found = (state == DEN_NORM) & (normalized | acc[35] | num_zero);
+  assign num_found = mode.num_norm & normalized;
+  assign den_found = mode.den_norm & (normalized | acc[35] | num_zero);
 
-  // multiplier K for C.K, then S1 for num and den
+  // Bit of the next cycle's term. The multiplier is K for C.K and S1 for
+  // num and den, and the first term of a step takes the pilot count bit.
   always_comb begin
     if (state == POLARITY) begin
-      multiplier = rail_q ? 19'(known_q) : 19'(known_i);
+      multiplier = (mac_phase == 2'd1) ? 19'(known_q) : 19'(known_i);
     end else begin
-      multiplier = rail_q ? sum_q[18:0] : sum_i[18:0];
+      multiplier = (mac_phase == 2'd1) ? sum_q[18:0] : sum_i[18:0];
     end
+    if (rail_q) begin
+      next_term_bit = mode.den & PILOT_NEXT[count[4:0]];
+    end else begin
+      next_term_bit = multiplier[count[4:0]];
+    end
+  end
+
+  // Both are zero ahead of the first step, whose first term is zero.
+  always_ff @(posedge gated_clk) begin
+    term_bit <= mode.multiply & next_term_bit;
+    term_negate <= mode.multiply & ~rail_q & (sign_weight ^ mode.den);
   end
 
   // terms of C.K, num, den and the CORDIC angle, one a cycle
   always_comb begin
-    mac_double = (mac_phase == 2'd0);
-    mac_bit = multiplier[count[4:0]];
-    mac_operand = rail_q ? 26'(sum_q) : 26'(sum_i);
-    mac_negate = sign_weight;
-    case (state)
-      DEN: begin
-        mac_negate = ~sign_weight;
-        if (mac_phase == 2'd0) begin
-          mac_bit = PILOT_COUNT[count[4:0]];
-          mac_operand = 26'({1'b0, power});
-          mac_negate = 1'b0;
-        end
-      end
-      NUM_NORM, DEN_NORM: begin
-        mac_bit = 1'b0;
-        mac_negate = 1'b0;
-        mac_double = 1'b1;
-      end
-      TURN: begin
-        mac_bit = count[0] & sum_i[19];
-        mac_operand = 26'd32768;
-        mac_negate = 1'b0;
-        mac_double = 1'b0;
-      end
-      CORDIC: begin
-        mac_bit = 1'b1;
-        mac_operand = 26'(angle(count[3:0]));
-        mac_negate = ~cordic_up;
-        mac_double = 1'b0;
-      end
-      default: begin
-      end
-    endcase
+    if (mode.cordic) begin
+      mac_double = 1'b0;
+      mac_bit = 1'b1;
+      mac_operand = 26'(angle(shift));
+      mac_negate = ~cordic_up;
+    end else if (mode.turn) begin
+      mac_double = 1'b0;
+      mac_bit = count[0] & sum_i[19];
+      mac_operand = 26'd32768;
+      mac_negate = 1'b0;
+    end else if (mode.multiply) begin
+      mac_double = first_phase;
+      mac_bit = term_bit;
+      mac_operand = first_phase ? 26'({1'b0, power}) : rail_q ? 26'(sum_q) : 26'(sum_i);
+      mac_negate = term_negate;
+    end else begin
+      mac_double = 1'b1;
+      mac_bit = 1'b0;
+      mac_operand = 26'(sum_i);
+      mac_negate = 1'b0;
+    end
   end
 
   // Split adder with a carry select on the upper half, which keeps the
@@ -627,9 +659,114 @@ module lane_est (
   assign level_wide = 16'(level_diff);
 
   // sequence
+  assign mac_end = mac_last & (count == 10'd0);
+
+  always_comb begin
+    state_next = state;
+    case (state)
+      IDLE: begin
+        if (start) begin
+          state_next = CHIP_SETUP;
+        end
+      end
+      CHIP_SETUP: begin
+        state_next = CHIPS;
+      end
+      CHIPS: begin
+        if (pass_last) begin
+          state_next = SEARCH;
+        end
+      end
+      SEARCH: begin
+        if (count == LAST_STEP_CYCLE && step == (fine ? LAST_FINE_STEP : LAST_COARSE_STEP)) begin
+          state_next = SEARCH_END;
+        end
+      end
+      // wait for the last coefficients to be compared
+      SEARCH_END: begin
+        if (count == LAST_DRAIN_CYCLE) begin
+          if (fine) begin
+            state_next = PILOT_SETUP;
+          end else begin
+            state_next = RETUNE;
+          end
+        end
+      end
+      RETUNE: begin
+        if (stage_start) begin
+          state_next = SEARCH;
+        end
+      end
+      PILOT_SETUP: begin
+        state_next = PILOTS;
+      end
+      PILOTS: begin
+        if (pass_done) begin
+          state_next = POLARITY;
+        end
+      end
+      POLARITY: begin
+        if (mac_end) begin
+          state_next = COMBINE;
+        end
+      end
+      COMBINE: begin
+        state_next = NUM;
+      end
+      NUM: begin
+        if (mac_end) begin
+          state_next = NUM_NORM;
+        end
+      end
+      NUM_NORM: begin
+        if (num_found) begin
+          state_next = DEN;
+        end
+      end
+      DEN: begin
+        if (mac_end) begin
+          state_next = DEN_NORM;
+        end
+      end
+      DEN_NORM: begin
+        if (den_found) begin
+          state_next = TURN;
+        end
+      end
+      TURN: begin
+        if (!turn || !count[0]) begin
+          state_next = CORDIC;
+        end
+      end
+      CORDIC: begin
+        if (count == 10'd13) begin
+          state_next = IDLE;
+        end
+      end
+    endcase
+  end
+
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
+      mode <= '0;
+    end else begin
+      state <= state_next;
+      mode.chips <= (state_next == CHIPS);
+      mode.pilots <= (state_next == PILOTS);
+      mode.combine <= (state_next == COMBINE);
+      mode.multiply <= (state_next == POLARITY) | (state_next == NUM) | (state_next == DEN);
+      mode.den <= (state_next == DEN);
+      mode.num_norm <= (state_next == NUM_NORM);
+      mode.den_norm <= (state_next == DEN_NORM);
+      mode.turn <= (state_next == TURN);
+      mode.cordic <= (state_next == CORDIC);
+    end
+  end
+
+  // counters and results of each state
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
       done <= 1'b0;
       count <= '0;
       step <= '0;
@@ -647,14 +784,13 @@ module lane_est (
       case (state)
         IDLE: begin
           if (start) begin
-            state <= CHIP_SETUP;
             count <= '0;
             fine <= 1'b0;
           end
         end
 
         CHIP_SETUP: begin
-          state <= CHIPS;
+          step <= '0;
         end
 
         CHIPS: begin
@@ -662,9 +798,7 @@ module lane_est (
             count <= count + 10'd1;
           end
           if (pass_last) begin
-            state <= SEARCH;
             count <= '0;
-            step <= '0;
           end
         end
 
@@ -673,37 +807,28 @@ module lane_est (
           if (count == LAST_STEP_CYCLE) begin
             count <= '0;
             step <= step + 6'd1;
-            if (step == (fine ? LAST_FINE_STEP : LAST_COARSE_STEP)) begin
-              state <= SEARCH_END;
-            end
           end
         end
 
-        // wait for the last coefficients to be compared
         SEARCH_END: begin
           count <= count + 10'd1;
           if (count == LAST_DRAIN_CYCLE) begin
             count <= '0;
             if (fine) begin
-              state <= PILOT_SETUP;
               freq <= {coarse_freq[15:4] + 12'(best_frequency), coarse_freq[3:0]};
               modcod[6:1] <= best_index;
-            end else begin
-              state <= RETUNE;
             end
           end
         end
 
         RETUNE: begin
           if (stage_start) begin
-            state <= SEARCH;
             fine <= 1'b1;
             step <= '0;
           end
         end
 
         PILOT_SETUP: begin
-          state <= PILOTS;
           pace <= 1'b1;
         end
 
@@ -717,7 +842,6 @@ module lane_est (
           end
           if (pass_done) begin
             pass_done <= 1'b0;
-            state <= POLARITY;
             count <= 10'd18;
           end
         end
@@ -727,29 +851,22 @@ module lane_est (
           if (mac_last) begin
             mac_phase <= '0;
             count <= count - 10'd1;
-            if (count == 10'd0) begin
-              case (state)
-                POLARITY: state <= COMBINE;
-                NUM: state <= NUM_NORM;
-                default: state <= DEN_NORM;
-              endcase
-              count <= 10'd34;
-            end
+          end
+          if (mac_end) begin
+            count <= 10'd34;
           end
         end
 
         COMBINE: begin
           modcod[0] <= polarity;
-          state <= NUM;
           count <= 10'd18;
         end
 
         NUM_NORM: begin
           count <= count - 10'd1;
           if (num_found) begin
-            level_num <= acc_zero ? 10'd0 : {count[5:0], acc[33:30]};
+            level_num <= {count[5:0], acc[33:30]};
             num_zero <= acc_zero;
-            state <= DEN;
             count <= 10'd18;
           end
         end
@@ -764,28 +881,19 @@ module lane_est (
             mer <= level_wide + (level_wide <<< 1);
           end
           if (den_found) begin
-            state <= TURN;
             count <= 10'd1;
           end
         end
 
         TURN: begin
           count <= '0;
-          if (!turn || !count[0]) begin
-            state <= CORDIC;
-          end
         end
 
         CORDIC: begin
           count <= count + 10'd1;
           if (count == 10'd13) begin
-            state <= IDLE;
             done <= 1'b1;
           end
-        end
-
-        default: begin
-          state <= IDLE;
         end
       endcase
     end
@@ -826,9 +934,9 @@ module lane_est (
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       acc <= '0;
-    end else if (state == PILOTS || state == COMBINE || num_found || den_found) begin
+    end else if (mode.pilots || mode.combine || num_found || den_found) begin
       acc <= '0;
-    end else if (state != IDLE && state != CHIP_SETUP && state != CHIPS && state != SEARCH && state != SEARCH_END && state != RETUNE && state != PILOT_SETUP) begin
+    end else if (mode.multiply || mode.num_norm || mode.den_norm || mode.turn || mode.cordic) begin
       acc <= acc_next;
     end
   end
@@ -851,8 +959,8 @@ module lane_est (
       4'd10: angle = 16'd10;
       4'd11: angle = 16'd5;
       4'd12: angle = 16'd3;
-      4'd13: angle = 16'd1;
-      default: angle = 16'd0;
+      // index 13, the last iteration
+      default: angle = 16'd1;
     endcase
   endfunction
 

@@ -42,7 +42,8 @@ module lane_rotator (
   logic [19:0]        sum_i;
   logic [19:0]        sum_q;
 
-  // phase accumulator
+  // Phase accumulator. Every user raises load together with the first
+  // sample of a pass, so a load is taken only with in_valid.
   assign phase_now = load ? start_phase : phase;
   assign step_now  = load ? increment : step;
 
@@ -53,9 +54,6 @@ module lane_rotator (
     end else if (in_valid) begin
       phase <= phase_now + step_now;
       step  <= step_now;
-    end else if (load) begin
-      phase <= start_phase;
-      step  <= increment;
     end
   end
 
