@@ -9,6 +9,7 @@ JOBS ?= 8
 .DEFAULT_GOAL := all
 
 include flow/flow.mk
+include scripts/checks.mk
 
 .PHONY: all pictures cases model-test bench-lane bench-top mutants-lane mutants-top early-lane early-top ci
 

@@ -1,0 +1,159 @@
+Dacnis-ACQ project checks
+=========================
+
+The sign-off command judges function, timing, layout and the levels, but four targets of the specification lie outside what it measures. These are the latency from the symbol pins to the capture buffers, the width of the channels around the lanes, clean outputs after reset in a four-state simulation, and the timing of the assembled chip with the lanes as netlists. Each has a short script under ``scripts/``, a make target in ``scripts/checks.mk`` and a bad case under ``tests/cases/``. A script fails with a non-zero exit and a ``FAIL`` line on a finding, and equally on a missing file, a line it cannot read or a tool that crashes or times out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Script
+     - Holds
+     - Bad case
+   * - ``stage-count``
+     - ``stage_count.py``
+     - Five clocked elements from every ``sym{i}_data``, ``_valid`` and ``_start`` bit to the capture macros, in every lane
+     - ``stage_count_extra_register.v``
+   * - ``channel-widths``
+     - ``channel_widths.tcl``
+     - No channel beside a lane wider than 40 um, lane start utilization within 0.01 of 54%
+     - ``channel_widths_wide_gap.tcl``
+   * - ``four-state``
+     - ``four_state.py``, ``four_state.sv``
+     - No checked output X or Z once reset has acted, at either level
+     - ``four_state_unreset_lane.json``, ``four_state_unreset_lane.sv``
+   * - ``flat-timing``
+     - ``flat_timing.tcl``
+     - No negative setup or hold slack at the slow and fast corners, and every loaded net annotated
+     - ``flat_timing_uncertainty.sdc``
+
+Pin-to-capture stages
+---------------------
+
+The specification counts five clocked elements from the top's ``sym`` pins to the capture write: the top's pin register, the top's register at the lane pins, the lane's input register, the SRAM wrapper's pin register and the macro. ``stage_count.py`` reads the top's and the lane's synthesized netlists into yosys with the kit's Liberty files and builds a graph of net bits for each level. A combinational arc costs nothing, and an arc from a flop's, latch's or clock gate's data pin to its output costs one stage. Clock pins, asynchronous resets and the scan pins (``SCD``, ``SCE``) are not followed, since none of them carries the symbol in functional use.
+
+For every pin bit we take the fewest stages to the lane's input pins, and then through the lane to the ``A_DIN``, ``A_BM``, ``A_WEN``, ``A_MEN`` and ``A_ADDR`` pins of the macros in ``u_cap0`` and ``u_cap1``, adding one for the macro itself. The check passes when that count is exactly 5 to both buffers for every data, valid and start bit in all four lanes, and when no stream reaches another stream's lane. The table it prints gives, per lane and group, the count at the lane pins (2 in every lane), the count at each buffer and the macro pins reached first. For example, a data bit reaches ``A_DIN`` at 5, and valid and start reach ``A_MEN``, ``A_WEN``, ``A_ADDR`` and ``A_BM`` at 5.
+
+The tag is not written to the capture buffers. It stays in the ingress registers of its window, so the tag rows read ``none``, which passes. A tag bit that did reach a capture macro would be held to 5 like the others.
+
+The count is structural. Paths that run on through an SRAM, or leave a lane and come back through the top (the context loop), are not followed, because they carry data that has already been written. The check does not prove that a path is sensitized. It works on any netlist of the two levels, so the placed and final netlists can be counted too (``--top``, ``--lane``).
+
+Lane channels and start utilization
+-----------------------------------
+
+``channel_widths.tcl`` opens the top's placed database in OpenROAD. For each side of each lane it finds the nearest object beyond that side whose extent overlaps it, which is another lane, an SRAM macro of the corner, or an edge of the outline or the notch. The gap to it is the channel width. Every channel must be at most 40 um, and an overlap fails as well. The lane's pin edge faces the spine, which is about 120 um wide by design, so that side is printed but not held to the limit. Lanes in R0 have their pins on the west, lanes in R180 on the east.
+
+The script also sums the area of every instance on the lane's floorplan database over its core area and compares it with the specification's 54%, within 0.01. The figure after placement is printed for reference only.
+
+The corner's standard cells are not obstacles, and nothing is said about the routing inside a channel. The target starts no flow stage. It reads the placed databases that the flow last wrote, because the goal of a make run decides which lane views the top is built with.
+
+Four-state outputs
+------------------
+
+``four_state.py`` compiles a level's file list from ``designs/NAME.json`` in Icarus (``iverilog -g2012 -DFUNCTIONAL``) with the bench in ``four_state.sv``. The kit's SRAM models and its clock-gate cell are read from ``$PDK_ROOT`` as libraries, never copied. A compile error, a crash of either tool, a bench that does not finish or a line of output that the script does not know all fail the check.
+
+Each bench holds reset for eight clock cycles and starts checking at the fourth, because the top's reset passes two synchronizer stages. At every falling edge of a port's clock it then checks the outputs below with a reduction XOR (``^value === 1'bx``), which catches X and Z on any width. Note that Icarus 13's ``$isunknown`` is wrong for vectors wider than 32 bits, which is why it is not used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Checked in every cycle
+     - Checked while their valid is high
+   * - ``acq_lane``
+     - ``sym_ready``, ``ctx_req_valid``, ``rpt_valid``, ``cfg_ready``, ``scan_out``
+     - ``ctx_req_tag`` (``ctx_req_valid``), ``rpt_last`` and ``rpt_data`` (``rpt_valid``), ``cfg_rdata`` (``cfg_ready``)
+   * - ``dacnis_acq``
+     - ``sym0_ready`` to ``sym3_ready``, ``log_tvalid``, ``scan_out``, ``apb_pready``, ``apb_pslverr``
+     - ``log_tdata`` and ``log_tlast`` (``log_tvalid``), ``apb_prdata`` (access phase of a read with ``apb_pready`` high and ``apb_pslverr`` low)
+
+The lane bench idles for 100 cycles, makes four register accesses, sends two full windows of 1,024 symbols, refuses the first context request and grants the second, and runs the sweep for about 1,800 cycles with a few more register reads. The top bench makes 37 APB accesses, among them an enabled context for tags 5 to 8 in ``u_ctx`` and a write and a read of each lane's registers, and then sends one window on every stream. A run takes 3,000 to 4,000 cycles. An access that gets no answer within 200 cycles is also a failure.
+
+The bench reads only SRAM words that it has written, since the kit's model starts with every word unknown. An unknown that never reaches a port is not seen, and the simulation is zero-delay RTL.
+
+Flat timing
+-----------
+
+``flat_timing.tcl`` times the assembled chip in OpenSTA, one session per corner (``CORNER=slow`` or ``fast``). It reads the kit's cell and SRAM Liberty files for the corner (``slow_1p08V_125C``, and ``fast_1p32V_m40C`` with the SRAMs at ``fast_1p32V_m55C``), the lane's ``6_final.v`` and the top's ``6_final.v``, and links the top with ``acq_lane`` as a module, without the lane's abstract. The top's SPEF is read once and the lane's once for each instance with ``-path u_laneN``. A corner's own file (``6_final_slow.spef``) is taken where it exists and ``6_final.spef`` otherwise. Then ``constraints/dacnis_acq.sdc`` is read in mode ``func``, with ``clock_tree_built`` set unless ``CLOCK_TREE=0``.
+
+The SPEF files are read before the SDC so that the clock arrivals the SDC uses for its port budgets include the wires. They are read only once, because a second read with ``-path`` adds every lane wire's capacitance again (in a trial one path inside a lane came out 2.7 ns slower), and a second read of the top's file alone leaves the nets into the lanes partly annotated.
+
+The check fails on a negative worst setup or hold slack for the chip, on a negative slack among the paths through any lane's pins, on an unannotated driver that has a load, and on any partly annotated driver. It prints the worst path of each kind for the chip and for each lane, and writes the full reports to ``build/checks/flat_timing``. Four SPEF warnings per session, one for each lane's ``sym_ready``, are expected, since that output is open at the top.
+
+Running the checks
+------------------
+
+``make checks`` runs the four checks and ``make checks-cases`` the four bad cases. A bad-case target passes only when its check fails with the expected finding (for example ``A_DIN 6``), so a missing file or a crash never counts as a rejection. ``stage-count`` builds both synthesized netlists first. ``channel-widths`` and ``flat-timing`` start no flow stage and must run after the placement and the final stage, respectively. The scripts use at most ``CHECK_THREADS`` threads (3), and write under ``CHECK_BUILD`` (``build/checks``).
+
+.. code-block:: sh
+
+   make stage-count
+   make channel-widths channel-widths-case
+   CORNER=fast sta -no_init -no_splash -exit scripts/flat_timing.tcl
+
+Last run
+--------
+
+Run checks-1 on 2026-12-22 read copies of the build taken at 01:07 UTC, with 8 datapaths. The top's netlist and placement came from the RTL of commit dd16fed, and the lane's from the same RTL with ``lane_ctx.sv``, ``lane_est.sv`` and ``lane_rotator.sv`` changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Figures
+   * - ``stage-count``
+     - pass
+     - 5 to both buffers for all 18 data, valid and start bits in every lane, 2 at the lane pins, tag ``none``. Also 5 on the netlists written from the placed databases.
+   * - ``channel-widths``
+     - pass
+     - Die 2,119.68 x 4,180.68 um, lane 999.84 x 1,016.82 um. Lane 0 to lane 1, lane 2 to lane 3 and lane 3 to the notch 37.80 um, lane 0 to ``u_ctx`` 10.00 um, spine 120.00 um (130.40 um from lanes 2 and 3 to the corner's SRAMs). Start utilization 0.5399, 0.5529 after placement.
+   * - ``four-state``
+     - pass
+     - ``acq_lane`` 4,053 cycles and 2 context requests, ``dacnis_acq`` 3,129 cycles and 37 APB accesses without error, every checked output clean
+   * - ``flat-timing``
+     - not run
+     - No routed databases of both levels yet
+   * - the four bad cases
+     - rejected
+     - ``A_DIN 6`` in all lanes, lane 2 to lane 3 at 57.80 um, ``ctx_req_valid`` and ``cfg_ready`` unknown, setup slack -5.011 ns
+
+With ``lane_est.sv`` as committed in dd16fed, Icarus 13 aborts while elaborating it (an assertion in ``elab_expr.cc`` at line 241), and ``four-state`` fails for both levels. The run above is on the changed file.
+
+The flat timing script has been run only on stand-ins, which were netlists written from both levels' placed databases with parasitics from ``estimate_parasitics -placement`` and ideal clocks (``CLOCK_TREE=0``). Linking, the SPEF reads, the annotation count (24 unannotated drivers, none with a load) and the reports worked at both corners. These figures are not the chip's timing, since the clock tree, hold repair and routing were still to come.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stand-in, ideal clocks
+     - Slow setup (ns)
+     - Slow hold (ns)
+     - Fast setup (ns)
+     - Fast hold (ns)
+   * - Chip
+     - -0.261
+     - -0.760
+     - +2.983
+     - -0.316
+   * - Through ``u_lane0``
+     - +0.550
+     - +0.667
+     - +5.203
+     - +0.243
+   * - Through ``u_lane1``
+     - -0.261
+     - +0.828
+     - +4.796
+     - +0.308
+   * - Through ``u_lane2``
+     - -0.039
+     - +0.698
+     - +4.863
+     - +0.255
+   * - Through ``u_lane3``
+     - +0.750
+     - +0.664
+     - +5.283
+     - +0.242
+
+The worst setup path runs from ``u_lane1/u_ctx.state[4]`` out of the lane and through the scheduler's arbitration to ``u_scheduler.address[3]``. Timed at the top with the lane's placed view, the same path came out at +9.152 ns, with the lane output arriving at -8.617 ns. The view's clock pin carries a 9.42 ns maximum clock tree path from the unbuilt tree, and with that arc set to zero the path came out at -0.273 ns, close to the flat figure. The hold misses are on ``u_ctx``'s ``A_BM`` pins, before any delay cells. The ``shift`` mode is not timed flat.
