@@ -41,7 +41,7 @@ The plan was reviewed against the requirements alone, by working concrete cases 
      - Under full scan the reset synchronizer flops sit in the chains, so shifting a 0 through them resets every register.
      - serious
      - Synchronizers bypassed in test mode, and ``shift`` holds both resets high.
-     - Scan shift simulation through every chain, not written yet
+     - Scan shift simulation through every chain of both levels (``make scan-shift-lane``, ``make scan-shift-top``)
    * - R7
      - Scores at the plan's widths exceed 32 bits, so stored scores could wrap and lock on a false candidate.
      - minor
@@ -86,7 +86,7 @@ The plan was reviewed against the requirements alone, by working concrete cases 
      - With one owned tag per lane, a lane that asks for its second window's context while the first is in process releases the first carrier, which another lane is then granted.
      - serious
      - A lane requests a context only after its previous granted window has been reported, and every granted window is reported, with or without lock.
-     - Top bench two lanes on one tag; lane bench context sequencing
+     - Lane bench protocol monitor in every run (no request before the last report beat is taken, one record a grant); top bench two lanes on one tag
    * - S3
      - The response to a frame start with both buffers occupied was undefined, and a stall would delay the time stamp and break the fixed latency.
      - serious

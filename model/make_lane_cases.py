@@ -40,6 +40,34 @@ def clean_header_window(t0, amplitude, modcod, seed):
     return window
 
 
+def header_piece_window(t0, first, count, freq_units, phase, modcod, amplitude):
+    """Header symbols first to first + count - 1 at a small amplitude, on a
+    zero background, so that every score and the map sum stay small."""
+    symbols = header.header_symbols(modcod)
+    window = [(0, 0)] * header.WINDOW_LENGTH
+    for k in range(first, first + count):
+        value = complex(*symbols[k]) * amplitude * np.exp(2j * np.pi * (freq_units * k / 65536 + phase))
+        window[t0 + k] = (int(np.floor(value.real + 0.5)), int(np.floor(value.imag + 0.5)))
+    return window
+
+
+def cancelled_pilots_window(symbol):
+    """One symbol at window position 3, which only offset 0 of the sweep can
+    reach, and at position 0 the value that cancels it in the known-part sum
+    at the estimated frequency. No chip symbol is set, so the chip sum is 0
+    too, S1 is 0 and S2 is not."""
+    window = [(0, 0)] * header.WINDOW_LENGTH
+    window[3] = symbol
+    result = lane_model.process_window(window)
+    if result["best_offset"] != 0 or not result["lock"]:
+        raise ValueError("the symbol at position 3 must lock at offset 0")
+    rails_i, rails_q = lane_model.window_arrays(window)
+    pilot_i, pilot_q = lane_model.pilots(rails_i, rails_q, 0, result["freq"])
+    # p(0) is -1, and the rotator passes a small value unchanged at phase 0
+    window[0] = (int(pilot_i[3]), int(pilot_q[3]))
+    return window
+
+
 def single_symbol_window():
     """Every hypothesis has phase 0 at position 256, so all 512 scores are equal
     and the lock test meets its equality case at a threshold of 16."""
@@ -75,8 +103,9 @@ def windows():
         dict(signal("header_full_scale", 50, centre(5), 0.125, 30, 0x5A, 109, rms=400.0), truth=None),
         {"name": "zero", "window": [(0, 0)] * header.WINDOW_LENGTH, "truth": None,
          "text": "all symbols zero"},
-        {"name": "clean", "window": clean_header_window(10, 127, 0x36, 110), "truth": None,
-         "text": "noise-free header at zero frequency, amplitude 127, t0 10, MODCOD 0x36"},
+        # An odd amplitude makes s0 - s- odd, while s+ equals s0
+        {"name": "clean", "window": clean_header_window(10, 119, 0x36, 110), "truth": None,
+         "text": "noise-free header at zero frequency, amplitude 119, t0 10, MODCOD 0x36"},
         signal("minus_eight", 44, 4321, 0.15, -8, 0x19, 111),
         signal("polarity_a", 17, centre(2) + quarter, 0.35, -10, 0x70, 112),
         signal("polarity_b", 58, centre(3) + half, 0.80, -10, 0x7E, 113),
@@ -84,6 +113,12 @@ def windows():
         signal("polarity_d", 36, centre(4) - quarter, 0.10, -10, 0x45, 115),
         {"name": "single", "window": single_symbol_window(), "truth": None,
          "text": "one symbol (100, 0) at position 256, every score equal"},
+        {"name": "edge_piece", "window": header_piece_window(48, 458, 41, -7480, 0.233, 0x0C, 1), "truth": None,
+         "text": "header symbols 458 to 498 at amplitude 1 on zeros, t0 48, -7480 units, phase 0.233, MODCOD 0x0C"},
+        {"name": "rounding_piece", "window": header_piece_window(41, 448, 66, 1026, 0.639, 0x5E, 1), "truth": None,
+         "text": "header symbols 448 to 513 at amplitude 1 on zeros, t0 41, +1026 units, phase 0.639, MODCOD 0x5E"},
+        {"name": "cancelled_pilots", "window": cancelled_pilots_window((30, 11)), "truth": None,
+         "text": "(30, 11) at position 3 and its cancelling pilot at position 0, num 0"},
     ]
 
 
@@ -95,10 +130,67 @@ def threshold_edge(window):
     return edge
 
 
+def late_decision(quotient, threshold):
+    """True when a 14-bit quotient and threshold agree from bit 13 down past a
+    1 followed by a 0, and differ only below that pair."""
+    top = (quotient ^ threshold).bit_length() - 1
+    for bit in range(top + 1, 13):
+        if (quotient >> (bit + 1)) & 1 and not (quotient >> bit) & 1:
+            return True
+    return False
+
+
+def check_corners(window_list):
+    """Raise if a window has lost the corner that the bench relies on."""
+    index = {w["name"]: number for number, w in enumerate(window_list)}
+
+    # Clean window: s+ equals s0, so delta is 128 with a divisor s0 - s- that is odd
+    result = lane_model.process_window(window_list[index["clean"]]["window"])
+    scores = result["scores"]
+    address = result["best_hyp"] * lane_model.OFFSETS + result["best_offset"]
+    below = scores[address] - scores[address - lane_model.OFFSETS]
+    above = scores[address] - scores[address + lane_model.OFFSETS]
+    if above != 0 or below % 2 == 0 or result["delta"] != 128:
+        raise ValueError("clean window: s+ must equal s0 and s0 - s- must be odd")
+
+    # Edge piece: the lock at the edge threshold needs the last bit of the
+    # best score. One above the edge, best * 8192 is just below threshold *
+    # sum, the sum is small and the threshold matches the quotient's bits down
+    # past a 1 and a 0, so a bit-serial compare decides only at a low bit.
+    window = window_list[index["edge_piece"]]["window"]
+    result = lane_model.process_window(window)
+    best = result["best_score"]
+    total = result["map_sum"]
+    edge = threshold_edge(window)
+    if best % 2 == 0 or best * 8192 - edge * total > 8192 or edge > 255:
+        raise ValueError("edge piece: the edge lock must depend on the best score's last bit")
+    if total >= 2 ** 19 or not late_decision(best * 8192 // total, edge + 1):
+        raise ValueError("edge piece: the threshold above the edge must match the quotient past a 1 and a 0")
+
+    # Rounding piece: of s0 - s- and s0 - s+, the smaller is even, and the
+    # quotient 256 * larger / (2 s0 - s- - s+) changes when the larger loses
+    # its last bit
+    result = lane_model.process_window(window_list[index["rounding_piece"]]["window"])
+    scores = result["scores"]
+    address = result["best_hyp"] * lane_model.OFFSETS + result["best_offset"]
+    gaps = sorted([scores[address] - scores[address - lane_model.OFFSETS],
+                   scores[address] - scores[address + lane_model.OFFSETS]])
+    curvature = gaps[0] + gaps[1]
+    if not result["lock"] or result["best_hyp"] in (0, lane_model.HYPOTHESES - 1) or gaps[0] % 2 == 1 \
+            or 256 * gaps[1] // curvature == 256 * (gaps[1] - 1) // curvature:
+        raise ValueError("rounding piece: the interpolation must round on the last bit")
+
+    # Cancelled pilots: num is 0 and den is not
+    result = lane_model.process_window(window_list[index["cancelled_pilots"]]["window"])
+    if result["mer"] != lane_model.MER_MIN:
+        raise ValueError("cancelled pilots: the MER must be the num-zero value")
+
+
 def entries(window_list):
     """(window index, threshold, est enable) of every expected result the bench uses."""
     index = {w["name"]: number for number, w in enumerate(window_list)}
     edge = threshold_edge(window_list[index["half_up"]]["window"])
+    piece_edge = threshold_edge(window_list[index["edge_piece"]]["window"])
     plan = [
         ("quarter_below", 28, 1), ("half_up", 28, 1), ("quarter_above", 28, 1),
         ("half_down", 28, 1), ("centre", 28, 1), ("strong", 28, 1),
@@ -108,6 +200,8 @@ def entries(window_list):
         ("strong", 28, 0), ("minus_eight", 20, 1), ("quarter_above", 200, 1),
         ("polarity_a", 28, 1), ("polarity_b", 28, 1), ("polarity_c", 28, 1), ("polarity_d", 28, 1),
         ("single", 16, 1), ("single", 15, 1),
+        ("rounding_piece", 28, 1), ("edge_piece", piece_edge, 1), ("edge_piece", piece_edge + 1, 1),
+        ("cancelled_pilots", 28, 1),
     ]
     return [(index[name], threshold, est) for name, threshold, est in plan]
 
@@ -132,6 +226,7 @@ def header_comment(what):
 
 def main():
     window_list = windows()
+    check_corners(window_list)
     plan = entries(window_list)
 
     window_lines = header_comment("Lane bench windows, 1,024 symbols each, I in bits 15:8")

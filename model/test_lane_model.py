@@ -6,6 +6,7 @@ import numpy as np
 
 import header
 import lane_model
+import make_lane_cases
 
 UNITS = 65536
 
@@ -134,6 +135,23 @@ class Acquisition(unittest.TestCase):
         self.assertFalse(result["est_done"])
         self.assertEqual((result["modcod"], result["freq"], result["phase"], result["mer"]), (0, 0, 0, 0))
         self.assertEqual(result["map_words"], result["scores"])
+
+
+class BenchCases(unittest.TestCase):
+
+    def test_windows_keep_their_corners(self):
+        make_lane_cases.check_corners(make_lane_cases.windows())
+
+    def test_late_decision(self):
+        self.assertTrue(make_lane_cases.late_decision(156, 157))
+        self.assertFalse(make_lane_cases.late_decision(6, 7))
+        self.assertFalse(make_lane_cases.late_decision(0b1010, 0b1110))
+
+    def test_num_zero_gives_the_lowest_mer(self):
+        window = make_lane_cases.cancelled_pilots_window((-25, 8))
+        result = lane_model.process_window(window)
+        self.assertTrue(result["est_done"])
+        self.assertEqual(result["mer"], lane_model.MER_MIN)
 
 
 if __name__ == "__main__":

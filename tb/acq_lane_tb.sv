@@ -5,8 +5,8 @@
 module acq_lane_tb;
 
   // Case files
-  localparam int WINDOW_COUNT = 17;
-  localparam int ENTRY_COUNT = 24;
+  localparam int WINDOW_COUNT = 20;
+  localparam int ENTRY_COUNT = 28;
   localparam int ENTRY_WORDS = 16;
   localparam int WINDOW_LENGTH = 1024;
   localparam int MAP_WORDS = 512;
@@ -31,6 +31,9 @@ module acq_lane_tb;
   localparam int W_POLARITY_C = 14;
   localparam int W_POLARITY_D = 15;
   localparam int W_SINGLE = 16;
+  localparam int W_EDGE_PIECE = 17;
+  localparam int W_ROUNDING_PIECE = 18;
+  localparam int W_CANCELLED = 19;
 
   // Entry fields in tests/cases/lane_expect.hex
   localparam int F_WINDOW = 0;
@@ -51,6 +54,8 @@ module acq_lane_tb;
   // Entries that the tests name directly
   localparam int E_HALF_UP_EDGE = 12;
   localparam int E_HALF_UP_ABOVE_EDGE = 13;
+  localparam int E_PIECE_EDGE = 25;
+  localparam int E_PIECE_ABOVE_EDGE = 26;
 
   // Lane registers
   localparam logic [7:0] R_CTRL = 8'h00;
@@ -274,6 +279,17 @@ module acq_lane_tb;
   logic        prev_rpt_last;
   logic [31:0] prev_rpt_data;
   logic [31:0] cfg_random;
+
+  // Context protocol monitor
+  bit          window_open;
+  logic [6:0]  requested_tag;
+  logic [6:0]  open_tag;
+  int          open_beats;
+  int          grants_seen;
+  int          records_seen;
+  int          grants_cut;
+  logic        protocol_valid;
+  logic        protocol_ready;
 
   // Helpers
 
@@ -840,6 +856,57 @@ module acq_lane_tb;
     end
   end
 
+  // Protocol checks, kept apart from the lane model. A lane raises no new
+  // context request from a grant until the top has accepted the last beat of
+  // that window's report, and every granted window gets exactly one record.
+  always @(posedge clk) begin : protocol_monitor
+    if (!rst_n) begin
+      if (window_open) begin
+        grants_cut++;
+      end
+      window_open = 1'b0;
+      open_beats = 0;
+      protocol_valid = 1'b0;
+      protocol_ready = 1'b0;
+    end else if (reset_seen) begin
+      if (ctx_req_valid && !(protocol_valid && !protocol_ready) && window_open) begin
+        fail($sformatf("ctx_req_valid raised before the report of tag %0d was accepted (%0d of 6 beats taken)",
+                       open_tag, open_beats));
+      end
+      if (ctx_req_valid && ctx_req_ready) begin
+        requested_tag = ctx_req_tag;
+      end
+      if (ctx_rsp_valid && ctx_rsp_data[31]) begin
+        if (window_open) begin
+          fail($sformatf("grant while the window of tag %0d is still unreported", open_tag));
+        end
+        window_open = 1'b1;
+        open_tag = requested_tag;
+        open_beats = 0;
+        grants_seen++;
+      end
+      if (rpt_valid && rpt_ready) begin
+        if (!window_open) begin
+          fail($sformatf("report beat 0x%08x while no granted window awaits its report", rpt_data));
+        end else begin
+          if (open_beats == 0 && rpt_data[31:25] != open_tag) begin
+            fail($sformatf("report tag: expected %0d (granted), actual %0d", open_tag, rpt_data[31:25]));
+          end
+          open_beats++;
+          if (rpt_last) begin
+            if (open_beats != 6) begin
+              fail($sformatf("report record of %0d beats", open_beats));
+            end
+            window_open = 1'b0;
+            records_seen++;
+          end
+        end
+      end
+      protocol_valid = ctx_req_valid;
+      protocol_ready = ctx_req_ready;
+    end
+  end
+
   // Configuration bus
 
   task automatic cfg_access(input bit write, input logic [7:0] address, input logic [31:0] value,
@@ -1097,6 +1164,15 @@ module acq_lane_tb;
 
   task automatic finish_bench();
     @(negedge clk);
+    if (window_open) begin
+      fail($sformatf("granted window of tag %0d never reported", open_tag));
+    end
+    if (grants_seen != records_seen + grants_cut) begin
+      fail($sformatf("%0d grants, %0d report records and %0d windows cut by a reset", grants_seen, records_seen,
+                     grants_cut));
+    end
+    $display("Protocol: %0d grants, %0d report records, %0d windows cut by a reset", grants_seen, records_seen,
+             grants_cut);
     $display("Checked %0d reports, %0d score map words, %0d register reads, %0d reports against the true carrier",
              reports_checked, map_words_checked, registers_checked, truth_checked);
     if (datapaths_figure > 0) begin
@@ -1236,8 +1312,8 @@ module acq_lane_tb;
     check_counters();
   endtask
 
-  // R4 and R7: sweep length, DATAPATHS, and stored scores at full scale and
-  // with noise alone
+  // R4 and R7: sweep length, DATAPATHS, and stored scores at full scale, with
+  // noise alone and at the smallest scale
   task automatic test_scores();
     apply_reset(3);
     gap_level = 0;
@@ -1273,6 +1349,31 @@ module acq_lane_tb;
     check_map(0, 64);
     check_map(128, 128);
     check_map(510, 4);
+    check_counters();
+
+    // Pieces of a header at amplitude 1, with small scores: an interpolation
+    // that rounds on its last bit, then carrier thresholds at the lock's edge
+    // and one above it
+    send(W_ROUNDING_PIECE, 6);
+    wait_until_reports(6);
+    check_sweep();
+    check_map(0, 64);
+    respond(1'b1, 0, int'(entry_word(E_PIECE_EDGE, F_THRESHOLD)));
+    send(W_EDGE_PIECE, 7);
+    wait_until_reports(7);
+    check_sweep();
+    respond(1'b1, 0, int'(entry_word(E_PIECE_ABOVE_EDGE, F_THRESHOLD)));
+    send(W_EDGE_PIECE, 8);
+    wait_until_reports(8);
+    check_sweep();
+    check_map(0, MAP_WORDS);
+
+    // Pilots that cancel: S1 is 0 with S2 above 0, the lowest MER
+    send(W_CANCELLED, 9);
+    wait_until_reports(9);
+    check_sweep();
+    check_map(0, 64);
+    check_map(128, 128);
     check_counters();
   endtask
 
@@ -1550,6 +1651,15 @@ module acq_lane_tb;
     reset_seen = 1'b0;
     reset_cycles = 0;
     running_cycles = 0;
+    window_open = 1'b0;
+    requested_tag = 7'd0;
+    open_tag = 7'd0;
+    open_beats = 0;
+    grants_seen = 0;
+    records_seen = 0;
+    grants_cut = 0;
+    protocol_valid = 1'b0;
+    protocol_ready = 1'b0;
     reset_model();
 
     $readmemh("tests/cases/lane_windows.hex", window_data);
