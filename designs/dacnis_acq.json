@@ -84,7 +84,8 @@
   "model": "model/top_model.py",
   "macros": [
     "RM_IHPSG13_1P_512x64_c2_bm_bist",
-    "RM_IHPSG13_1P_512x32_c2_bm_bist"
+    "RM_IHPSG13_1P_512x32_c2_bm_bist",
+    "acq_lane"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

@@ -497,6 +497,6 @@ Where requests meet
    * - APB read or write of a lane register while the lane processes a window
      - Served within 4 cycles, except ``MAP_DATA``, which waits until the window is done.
    * - Core reset alone in mid-traffic
-     - As in the Resets section of the specification. After the reset ends, ``sym{i}_ready`` is high from the first cycle, windows start at the next start symbol, every carrier is due and unowned, the log is empty, and an APB access in the first cycle after the reset completes normally.
+     - As in the Resets section of the specification. After the reset ends, ``sym{i}_ready`` is low for one cycle and high from the second, windows start at the next start symbol, every carrier is due and unowned, and the log is empty. An APB access that starts within 5 ``pclk`` cycles after the reset ends may complete with ``apb_pslverr`` and no effect, and a later one completes normally.
    * - APB reset alone in mid-access
      - The access is abandoned without ``apb_pready``. The core domain completes it if the request had crossed. The first access after the reset completes normally once the core's acknowledge has fallen.
