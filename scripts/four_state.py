@@ -53,7 +53,9 @@ def main():
     sources = list(design["files"]) + [BENCH]
 
     # kit models by reference: SRAM behaviour and the clock-gate cell
-    libraries = [os.path.join(kit, f"sg13g2_sram/verilog/{name}.v") for name in design.get("macros", [])]
+    # A hardened block among the macros is simulated from its own RTL.
+    memories = [name for name in design.get("macros", []) if name.startswith("RM_IHPSG13_")]
+    libraries = [os.path.join(kit, f"sg13g2_sram/verilog/{name}.v") for name in memories]
     libraries += [
         os.path.join(kit, "sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"),
         os.path.join(kit, "sg13g2_stdcell/verilog/sg13g2_stdcell.v"),
