@@ -67,7 +67,8 @@
       "tests/cases/top_lanes.hex",
       "tests/cases/top_core_reset.hex",
       "tests/cases/top_apb_reset.hex",
-      "tests/cases/top_workload.hex"
+      "tests/cases/top_workload.hex",
+      "tests/cases/top_sram_races.hex"
     ],
     "seconds": 40,
     "plusargs": [
@@ -77,7 +78,8 @@
       "+test=lanes",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=workload"
+      "+test=workload",
+      "+test=sram_races"
     ]
   },
   "spec": "doc/spec.rst",

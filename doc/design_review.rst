@@ -81,7 +81,7 @@ The plan was reviewed against the requirements alone, by working concrete cases 
      - A core reset asserted between clock edges clears the address register of an SRAM at once while its enable waits for the edge, so the macro writes another carrier's word.
      - serious
      - The reset's assertion also passes the synchronizer, and only the enable register at the macro pins has a reset, a synchronous one.
-     - Top bench core reset in mid-traffic; structure of ``reset_sync`` and the SRAM wrappers
+     - Top bench run sram_races: eight core resets off the clock edge at report write-backs, every context and statistics word read back; top bench core_reset run
    * - S2
      - With one owned tag per lane, a lane that asks for its second window's context while the first is in process releases the first carrier, which another lane is then granted.
      - serious
@@ -96,7 +96,7 @@ The plan was reviewed against the requirements alone, by working concrete cases 
      - A software clear of a statistics word between the read and the write of an update is lost.
      - serious
      - Software access to a top SRAM only between complete read-modify-write sequences, 64 bits in one access.
-     - Top bench statistics clear during traffic
+     - Top bench run sram_races: 24 clears aimed at updates in flight, each word zero or one update, never old plus one
    * - S5
      - A carrier off the air for more than half the time base's wrap is refused on its return, since the sign of the difference turns.
      - minor

@@ -586,6 +586,180 @@ def apb_reset(windows):
     return p
 
 
+# races on the shared SRAMs: core resets aimed at the writes of a report,
+# software clears aimed at a statistics update
+
+RACE_WINDOWS = [STRONG, MINUS6, CLEAN, PLUS6]
+RACE_FIRST_TAG = 16
+RACE_START = 2000
+RACE_STAGGER = 400
+RACE_READ_BACK = 4600
+RESET_LANE = 3
+TWIN_WORD = 127
+# Reset aims as (cycles from the logged report, pin falling just before the
+# edge). With the present RTL, -8, -5 and -3 put the synchronized reset edge
+# on the context write-back, the carrier word's write and the bin's write,
+# -9 just before the write-back and -6 between the reads and the writes of
+# the update. The messages of each round show which words were written.
+RESET_AIMS = [(-9, False), (-8, True), (-8, False), (-6, True), (-5, False), (-5, True), (-3, True), (-3, False)]
+# Clear aims in lanes 0 to 2, one tuple a round. With the present RTL they
+# spread the software request from six cycles before the update takes the
+# record to ten after, so most clears arrive while the update is in flight.
+CLEAR_AIMS = [(-22, -21, -16), (-18, -18, -17), (-15, -15, -12), (-13, -13, -12),
+              (-11, -11, -10), (-9, -9, -10), (-20, -19, -7), (-14, -14, -8)]
+
+
+def race_tag(round_number, lane):
+    return RACE_FIRST_TAG + 4 * round_number + lane
+
+
+def race_patterns(rounds):
+    """Words written before the first round: the carriers of every round
+    enabled with the lane's own threshold, everything else a pattern."""
+    rng = np.random.default_rng(77)
+    used = {race_tag(number, lane) for number in range(rounds) for lane in range(4)}
+    assert TWIN_WORD not in used
+    contexts = []
+    for tag in range(tm.CONTEXTS):
+        due = int(rng.integers(0, 1 << 48))
+        if tag in used:
+            contexts.append(tm.context_word(1, 0, due))
+        else:
+            contexts.append(tm.context_word(tag % 3 == 0, int(rng.integers(0, 256)), due, tag % 2 == 1))
+    stats = []
+    for word in range(256):
+        if word in used:
+            stats.append(tm.stats_word(3 + word % 5, -400 + 29 * word, -60 + word % 17, 70 - word % 13))
+        else:
+            stats.append(int(rng.integers(0, 1 << 32)) << 32 | int(rng.integers(0, 1 << 32)))
+    return contexts, stats
+
+
+def bin_start(round_number, lane):
+    """Bin values that carry across bit 32 when counted."""
+    return (round_number << 40) | (lane << 36) | 0xFFFFFFFF
+
+
+def race_window(p, lane, window, tag, expect, result):
+    command = p.window(lane, window, tag, RACE_START + RACE_STAGGER * lane)
+    record = tm.log_record(lane, tag, result, 0)
+    command.expected = {"a": expect << 20, "c": record[1], "d": record[2]}
+    return command.fields["start"]
+
+
+def sram_races(windows):
+    """Expected values come straight from the model's word functions. A word
+    that a reset or a clear leaves at one of two values is read once, then
+    written to its second value so that later rounds find it known."""
+    p = tp.Program("sram_races", windows, simulate=False)
+    rounds = len(RESET_AIMS) + 1
+    results = [lane_result(windows, window) for window in RACE_WINDOWS]
+    bins = [tm.HISTOGRAM_BASE + result["modcod"] for result in results]
+    assert len(set(bins)) == 4 and all(result["lock"] for result in results)
+    contexts, stats = race_patterns(rounds)
+    known = {}
+    doubt = {}
+
+    p.until(16)
+    p.log_ready(tp.READY_HIGH)
+    for tag in range(tm.CONTEXTS):
+        p.mem_write(tm.SRAM_CTX, tag, contexts[tag])
+        known[(tm.SRAM_CTX, tag)] = contexts[tag] & ~(1 << 62)
+    for word in range(256):
+        p.mem_write(tm.SRAM_STATS, word, stats[word])
+        known[(tm.SRAM_STATS, word)] = stats[word]
+    p.core_reset()
+    p.wait(20)
+    p.core_release()
+
+    def read(sram, word):
+        key = (sram, word)
+        if key in doubt:
+            first, second, kind = doubt.pop(key)
+            p.either(sram, word, first, second, kind)
+            p.mem_write(sram, word, second)
+            known[key] = second & ~(1 << 62) if sram == tm.SRAM_CTX else second
+        else:
+            p.either(sram, word, known[key], known[key])
+
+    for number in range(rounds + 1):
+        # u_stats words in doubt, then the bins of this round
+        p.until(16)
+        first_reads = [key for key in doubt if key[0] == tm.SRAM_STATS]
+        first_reads.sort(key=lambda key: (doubt[key][2] != tp.EITHER_CARRIER, key[1]))
+        for key in first_reads:
+            read(*key)
+        if number < rounds:
+            for lane in range(4):
+                if (tm.SRAM_STATS, bins[lane]) not in first_reads:
+                    read(tm.SRAM_STATS, bins[lane])
+                    first_reads.append((tm.SRAM_STATS, bins[lane]))
+                value = bin_start(number, lane)
+                p.mem_write(tm.SRAM_STATS, bins[lane], value)
+                known[(tm.SRAM_STATS, bins[lane])] = value
+
+        # windows, and the rest of the words once every lane is granted
+        starts = []
+        if number < rounds:
+            p.until(RACE_START - 100)
+            for lane in range(4):
+                expect = tp.EXPECT_MAY if number > 0 and lane == RESET_LANE else tp.EXPECT_MUST
+                starts.append(race_window(p, lane, RACE_WINDOWS[lane], race_tag(number, lane), expect,
+                                          results[lane]))
+            p.until(RACE_READ_BACK)
+        for tag in range(tm.CONTEXTS):
+            read(tm.SRAM_CTX, tag)
+        for word in range(256):
+            if (tm.SRAM_STATS, word) not in first_reads:
+                read(tm.SRAM_STATS, word)
+        if number == rounds:
+            break
+
+        # what the reports leave behind
+        aimed = number > 0
+        for lane in range(4):
+            tag = race_tag(number, lane)
+            stamp = starts[lane] + tp.STAMP_OFFSET
+            context_key = (tm.SRAM_CTX, tag)
+            carrier_key = (tm.SRAM_STATS, tag)
+            bin_key = (tm.SRAM_STATS, bins[lane])
+            context_new = tm.write_back(known[context_key], stamp, tm.INTERVAL_RESET)
+            carrier_new = tm.stats_update(known[carrier_key], results[lane]["mer"])
+            bin_new = tm.histogram_update(known[bin_key])
+            if aimed and lane == RESET_LANE:
+                doubt[context_key] = (known[context_key], context_new, tp.EITHER_CONTEXT)
+                doubt[carrier_key] = (known[carrier_key], carrier_new, tp.EITHER_CARRIER)
+                doubt[bin_key] = (known[bin_key], bin_new, tp.EITHER_BIN)
+                continue
+            known[context_key] = context_new
+            known[carrier_key] = carrier_new
+            known[bin_key] = bin_new
+            if not aimed:
+                continue
+            offset = CLEAR_AIMS[number - 1][lane]
+            target = carrier_key if lane == 0 or lane == 2 and number % 2 == 0 else bin_key
+            if target == carrier_key:
+                cleared = tm.stats_update(0, results[lane]["mer"])
+            else:
+                cleared = tm.histogram_update(0)
+            p.aimed_clear(lane, offset, *target, TWIN_WORD, known[(tm.SRAM_STATS, TWIN_WORD)])
+            doubt[target] = (0, cleared, tp.EITHER_CLEARED)
+
+        p.records()
+        if aimed:
+            offset, before_edge = RESET_AIMS[number - 1]
+            p.aimed_reset(RESET_LANE, offset, before_edge)
+        else:
+            p.calibrate()
+            p.wait(200)
+            p.core_reset()
+        p.wait(12)
+        p.core_release()
+    p.end()
+    p.watchdog = rounds * 100000 + 200000
+    return p
+
+
 # sustained workload: the log fills with log_tready low, then drains
 
 WORKLOAD_PERIOD = 1031
@@ -664,7 +838,7 @@ def write_cases(programs, windows):
 def main():
     windows = catalogue()
     programs = [registers(windows), scheduler(windows), statistics(windows), lanes(windows),
-                core_reset(windows), apb_reset(windows), workload(windows)]
+                core_reset(windows), apb_reset(windows), workload(windows), sram_races(windows)]
     for program in programs:
         if program.simulate_it:
             tp.settle(program, profiles())

@@ -120,5 +120,58 @@ class Programs(unittest.TestCase):
             self.assertTrue(windows)
 
 
+class Races(unittest.TestCase):
+    """The race run reads every word after every reset, and a raced word has exactly two outcomes."""
+
+    @classmethod
+    def setUpClass(cls):
+        cls.program = make_top_cases.sram_races(make_top_cases.catalogue())
+
+    def kinds(self, kind):
+        return [command for command in self.program.commands
+                if command.op == tp.OP_EITHER and command.fields["a"] >> 12 == kind]
+
+    def test_cleared_words(self):
+        cleared = self.kinds(tp.EITHER_CLEARED)
+        self.assertEqual(len(cleared), 3 * len(make_top_cases.CLEAR_AIMS))
+        for command in cleared:
+            self.assertEqual(command.fields["c"], 0)
+            word = command.fields["a"] & 0x1FF
+            if word < tm.HISTOGRAM_BASE:
+                fields = tm.stats_fields(command.fields["d"])
+                self.assertEqual(fields["count"], 1)
+                self.assertEqual(len({fields["sum"], fields["minimum"], fields["maximum"]}), 1)
+            else:
+                self.assertEqual(command.fields["d"], 1)
+
+    def test_reset_words_differ(self):
+        for kind in (tp.EITHER_CONTEXT, tp.EITHER_CARRIER, tp.EITHER_BIN):
+            commands = self.kinds(kind)
+            self.assertEqual(len(commands), len(make_top_cases.RESET_AIMS))
+            for command in commands:
+                self.assertNotEqual(command.fields["c"], command.fields["d"])
+
+    def test_every_word_read_after_each_reset(self):
+        every = {(tm.SRAM_CTX, word) for word in range(tm.CONTEXTS)} | {(tm.SRAM_STATS, word) for word in range(256)}
+        reads = None
+        releases = 0
+        for command in self.program.commands:
+            if command.op == tp.OP_CORE_RESET and command.fields["a"] == 0:
+                releases += 1
+                reads = []
+            elif command.op in (tp.OP_CORE_RESET, tp.OP_AIMED_RESET, tp.OP_END):
+                if reads is not None:
+                    self.assertEqual(len(reads), len(every))
+                    self.assertEqual(set(reads), every)
+                reads = None
+            elif command.op == tp.OP_EITHER and reads is not None:
+                address = command.fields["a"] & 0x7FF
+                reads.append((address >> 9, address & 0x1FF))
+        self.assertEqual(releases, len(make_top_cases.RESET_AIMS) + 2)
+
+    def test_fits_the_bench(self):
+        self.assertLess(len(self.program.lines()), 8192)
+
+
 if __name__ == "__main__":
     unittest.main()

@@ -37,9 +37,20 @@ OP_EARLY = 0x16
 OP_LIMIT = 0x17
 OP_HALT = 0x18
 OP_MAP = 0x19
+OP_CALIBRATE = 0x1A
+OP_CLEAR = 0x1B
+OP_EITHER = 0x1C
+OP_AIMED_RESET = 0x1D
+
+EITHER_PLAIN = 0
+EITHER_CONTEXT = 1
+EITHER_CARRIER = 2
+EITHER_BIN = 3
+EITHER_CLEARED = 4
 
 EXPECT_NEVER = 0
 EXPECT_MUST = 1
+EXPECT_MAY = 2
 
 READY_HIGH = 0
 READY_RANDOM = 1
@@ -57,6 +68,8 @@ FLAG_READ = 1 << 12
 WINDOW_LENGTH = 1024
 RANDOM_READY_SLOWDOWN = 4
 PCLK_IN_CLK = 3
+# T in the first cycle of sym_ready after a core reset, as the bench counts it
+STAMP_OFFSET = 1
 ERROR_ACCESS = 10
 
 FINAL = ("refused", "dropped", "cut", "disabled", "sent", "not_logged", "log_dropped", "lost", "torn")
@@ -170,6 +183,26 @@ class Program:
         self.lane_write(lane, tm.LANE_MAP_ADDR, first)
         for address in range(first, first + count, 4):
             self.add(OP_MAP, "lane %d map words %d to %d" % (lane, address, address + 3), a=lane, lane=lane)
+
+    def either(self, sram, word, first, second, kind=EITHER_PLAIN):
+        note = "SRAM %d word %d is 0x%016x" % (sram, word, first)
+        if second != first:
+            note += " or 0x%016x" % second
+        return self.add(OP_EITHER, note, a=(kind << 12) | (sram << 9) | word, c=first, d=second)
+
+    def calibrate(self):
+        return self.add(OP_CALIBRATE, "take the cycles of the reports just logged")
+
+    def aimed_clear(self, lane, offset, sram, word, twin, twin_data):
+        """The clear is followed by an idle write of the twin word with its own value."""
+        return self.add(OP_CLEAR, "clear SRAM %d word %d %+d cycles from the report of lane %d" % (
+            sram, word, offset, lane), a=(lane << 12) | (sram << 9) | word, b=offset & 0xFFFFFFFF,
+            c=(sram << 9) | twin, d=twin_data)
+
+    def aimed_reset(self, lane, offset, before_edge):
+        return self.add(OP_AIMED_RESET, "assert rst_n %+d cycles from the report of lane %d, %s the edge" % (
+            offset, lane, "before" if before_edge else "after"), a=lane | (int(before_edge) << 4),
+            b=offset & 0xFFFFFFFF)
 
     def context(self, tag, enable, threshold=0, due=0, due_valid=False):
         return self.mem_write(tm.SRAM_CTX, tag, tm.context_word(enable, threshold, due, due_valid))

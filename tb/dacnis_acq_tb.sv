@@ -5,7 +5,7 @@ module dacnis_acq_tb;
 
   import dacnis_acq_tb_pkg::*;
 
-  localparam int PROGRAM_LINES = 4096;
+  localparam int PROGRAM_LINES = 8192;
   localparam int WINDOWS = 14;
   localparam int ENTRIES = 12288;
   localparam int SLOTS = 32;
@@ -162,6 +162,24 @@ module dacnis_acq_tb;
   int          lane_records [4];
   longint      last_stamp [4];
   logic [31:0] sink_random = 32'h1234_5678;
+
+  // races on the shared SRAMs
+  longint      beat0_cycle = 0;
+  longint      record_cycle [4];
+  int          record_epoch [4];
+  longint      calibration [4];
+  bit          calibrated = 1'b0;
+  int          clears = 0;
+  int          clears_waited = 0;
+  int          clears_before = 0;
+  int          clears_after = 0;
+  int          aimed_resets = 0;
+  int          resets_inside = 0;
+  int          reset_lane = 0;
+  int          reset_offset = 0;
+  bit          reset_before_edge = 1'b0;
+  bit          carrier_new = 1'b0;
+  bit          bin_new = 1'b0;
 
   function automatic logic [31:0] next_random(input logic [31:0] value);
     logic [31:0] x;
@@ -365,6 +383,9 @@ module dacnis_acq_tb;
       locked_records[lane] = 0;
       lane_records[lane] = 0;
       last_stamp[lane] = -1;
+      record_cycle[lane] = -1;
+      record_epoch[lane] = -1;
+      calibration[lane] = 0;
     end
     fork
       drive_stream(0);
@@ -421,6 +442,8 @@ module dacnis_acq_tb;
       return;
     end
     entry_received[found] = 1'b1;
+    record_cycle[lane] = beat0_cycle;
+    record_epoch[lane] = epoch;
     record_lane[records] = lane;
     records++;
     lane_records[lane]++;
@@ -461,6 +484,8 @@ module dacnis_acq_tb;
         if (ready_mode == READY_BEATS)
           ready_beats--;
         record_beats[beat_index] = log_tdata;
+        if (beat_index == 0)
+          beat0_cycle = current_cycle();
         if (beat_index == 0 && (log_tdata[63:56] != START_MARKER || log_tdata[55:52] != 4'd3 ||
                                 log_tdata[51:48] != 4'd1))
           fail($sformatf("record starts with %016h", log_tdata));
@@ -607,6 +632,13 @@ module dacnis_acq_tb;
     end
   endtask
 
+  task automatic memory_command(input logic [31:0] value, output int cycles);
+    logic [31:0] unused;
+    bit error;
+    apb_access(1'b1, REG_MEM_CMD, value, access_limit(REG_MEM_CMD), unused, error, cycles);
+    check_response(REG_MEM_CMD, error, cycles, 1'b0);
+  endtask
+
   task automatic memory_write(input logic [10:0] address, input logic [63:0] data);
     apb_write(REG_MEM_ADDR, 32'(address));
     apb_write(REG_MEM_WDATA_LO, data[31:0]);
@@ -638,6 +670,148 @@ module dacnis_acq_tb;
     if ((data & mask) !== expected)
       fail($sformatf("SRAM %0d word %0d: %016h, expected %016h (mask %016h)", address[10:9], address[8:0],
                      data & mask, expected, mask));
+  endtask
+
+  // races on the shared SRAMs
+
+  // The reports of the calibration round give, for each lane, the cycle in
+  // which the first beat of its record was offered. Later rounds repeat the
+  // same windows at the same cycles after a core reset, so their reports
+  // are logged in the same cycles, and clears and resets are aimed from there.
+  task automatic calibrate();
+    for (int lane = 0; lane < 4; lane++) begin
+      if (record_epoch[lane] != epoch) begin
+        fail($sformatf("no record from lane %0d to calibrate on", lane));
+        continue;
+      end
+      calibration[lane] = record_cycle[lane];
+      $display("calibration: lane %0d report logged in cycle %0d", lane, calibration[lane]);
+    end
+    calibrated = 1'b1;
+  endtask
+
+  function automatic longint aimed_cycle(input int lane, input logic [31:0] offset);
+    return calibration[lane] + longint'($signed(offset));
+  endfunction
+
+  // A clear that takes longer than its twin, an idle write of a spare word
+  // with its own value, waited for an update, so it arrived while the update
+  // was in flight. Ten pclk cycles are 23 clk cycles less 15 ps, so the twin
+  // starts a multiple of ten pclk cycles later to meet clk in the same phase.
+  task automatic aimed_clear(input logic [191:0] command);
+    logic [10:0] address;
+    int lane;
+    longint target;
+    longint start;
+    int cycles;
+    int twin_cycles;
+    address = command[170:160];
+    lane = int'(command[173:172]);
+    target = aimed_cycle(lane, command[159:128]);
+    if (!calibrated)
+      fail("clear aimed before the calibration round");
+    apb_write(REG_MEM_ADDR, 32'(address));
+    apb_write(REG_MEM_WDATA_LO, 32'h0);
+    apb_write(REG_MEM_WDATA_HI, 32'h0);
+    wait_epoch(target);
+    @(negedge pclk);
+    start = pclk_count;
+    memory_command(32'd2, cycles);
+
+    apb_write(REG_MEM_ADDR, 32'(command[74:64]));
+    apb_write(REG_MEM_WDATA_LO, command[31:0]);
+    apb_write(REG_MEM_WDATA_HI, command[63:32]);
+    while (pclk_count <= start || (pclk_count - start) % 10 != 0)
+      @(negedge pclk);
+    memory_command(32'd2, twin_cycles);
+    clears++;
+    if (cycles > twin_cycles)
+      clears_waited++;
+    $display("clear of u_stats word %0d, %0d cycles from the report of lane %0d: %0d pclk cycles, idle twin %0d",
+             address[8:0], $signed(command[159:128]), lane, cycles, twin_cycles);
+  endtask
+
+  // The reset pin falls inside one cycle, either 0.3 ns after its rising
+  // edge or 0.2 ns before the next one, away from every edge.
+  task automatic aimed_reset(input logic [191:0] command);
+    int lane;
+    longint target;
+    lane = int'(command[161:160]);
+    reset_lane = lane;
+    reset_before_edge = command[164];
+    reset_offset = int'($signed(command[159:128]));
+    target = aimed_cycle(lane, command[159:128]);
+    if (!calibrated)
+      fail("reset aimed before the calibration round");
+    wait_epoch(target - 1);
+    @(posedge clk);
+    if (reset_before_edge)
+      #(clk_period_ns - 0.2);
+    else
+      #0.3;
+    rst_n = 1'b0;
+    aimed_resets++;
+  endtask
+
+  // A word that is left at one of two values: the old or new one of a write
+  // in flight at an aimed reset, or a cleared word with or without the
+  // update that raced the clear. An update writes the carrier's word before
+  // its bin.
+  task automatic check_either(input logic [191:0] command);
+    logic [10:0] address;
+    logic [63:0] data;
+    logic [63:0] first;
+    logic [63:0] second;
+    bit is_second;
+    string side;
+    address = command[170:160];
+    first = command[127:64];
+    second = command[63:0];
+    memory_read(address, data);
+    if (data !== first && data !== second) begin
+      fail($sformatf("SRAM %0d word %0d: %016h, expected %016h or %016h", address[10:9], address[8:0], data,
+                     first, second));
+      return;
+    end
+    is_second = data === second && data !== first;
+    case (int'(command[175:172]))
+      EITHER_CARRIER: carrier_new = is_second;
+      EITHER_BIN: begin
+        bin_new = is_second;
+        if (bin_new && !carrier_new)
+          fail($sformatf("bin word %0d was updated after the core reset but its carrier's word was not",
+                         address[8:0]));
+      end
+      EITHER_CONTEXT: begin
+        if (!(is_second == carrier_new && carrier_new == bin_new))
+          resets_inside++;
+        if (reset_before_edge)
+          side = "before";
+        else
+          side = "after";
+        $display("reset %0d cycles from the report of lane %0d, %s the edge: context %s, carrier word %s, bin %s",
+                 reset_offset, reset_lane, side, is_second ? "new" : "old",
+                 carrier_new ? "new" : "old", bin_new ? "new" : "old");
+      end
+      EITHER_CLEARED: begin
+        if (is_second)
+          clears_before++;
+        else
+          clears_after++;
+      end
+      default: ;
+    endcase
+  endtask
+
+  task automatic race_figures();
+    if (clears == 0 && aimed_resets == 0)
+      return;
+    $display("FIGURE aimed_clears %0d", clears);
+    $display("FIGURE clears_inside_update %0d", clears_waited);
+    $display("FIGURE clears_before_update %0d", clears_before);
+    $display("FIGURE clears_after_update %0d", clears_after);
+    $display("FIGURE aimed_resets %0d", aimed_resets);
+    $display("FIGURE resets_inside_report %0d", resets_inside);
   endtask
 
   task automatic wait_records(input longint timeout);
@@ -958,6 +1132,7 @@ module dacnis_acq_tb;
         OP_END: begin
           if (measured)
             $display("FIGURE cycles %0d", current_cycle());
+          race_figures();
           return;
         end
         OP_WAIT: repeat (int'(command[159:128])) @(negedge clk);
@@ -1007,6 +1182,10 @@ module dacnis_acq_tb;
         end
         OP_STREAM: stream(command);
         OP_MAP: check_map(command);
+        OP_CALIBRATE: calibrate();
+        OP_CLEAR: aimed_clear(command);
+        OP_EITHER: check_either(command);
+        OP_AIMED_RESET: aimed_reset(command);
         OP_HALT: begin
           for (int lane = 0; lane < 4; lane++)
             queue_head[lane] = queue_tail[lane];

@@ -29,10 +29,21 @@ package dacnis_acq_tb_pkg;
   localparam logic [7:0] OP_LIMIT      = 8'h17;
   localparam logic [7:0] OP_HALT       = 8'h18;
   localparam logic [7:0] OP_MAP        = 8'h19;
+  localparam logic [7:0] OP_CALIBRATE  = 8'h1A;
+  localparam logic [7:0] OP_CLEAR      = 8'h1B;
+  localparam logic [7:0] OP_EITHER     = 8'h1C;
+  localparam logic [7:0] OP_AIMED_RESET = 8'h1D;
 
   localparam int EXPECT_NEVER = 0;
   localparam int EXPECT_MUST  = 1;
   localparam int EXPECT_MAY   = 2;
+
+  // what an OP_EITHER word stands for
+  localparam int EITHER_PLAIN   = 0;
+  localparam int EITHER_CONTEXT = 1;
+  localparam int EITHER_CARRIER = 2;
+  localparam int EITHER_BIN     = 3;
+  localparam int EITHER_CLEARED = 4;
 
   localparam int READY_HIGH   = 0;
   localparam int READY_RANDOM = 1;
