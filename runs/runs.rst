@@ -50,7 +50,7 @@ One row a run that decided something. Setup and hold are the worst slack at the 
      - fc33220
      - ``dacnis_acq``
      - global placement
-     - +1.015 / 0
+     - +1.015 / 0 (lane paths not trusted; flat -0.261)
      - -0.759 / -0.316
      - 
      - 
