@@ -17,4 +17,4 @@ The first placement of the lane with timing repair left setup at -1.046 ns at th
    * - Same, after estimator RTL changes
      - -0.166
 
-With 8 datapaths the lane reaches -0.075 ns, within the issue's 5% of the period (-0.43 ns). The ``u_est`` path is being pipelined.
+With 8 datapaths the lane reached -0.075 ns. The estimator's adder controls were then registered (one-hot mode and multiply terms a cycle ahead, 38 more cycles an estimation), and the lane placed at +0.561 ns (run ci-6d2f63f).

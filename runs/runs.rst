@@ -57,4 +57,25 @@ One row a run that decided something. Setup and hold are the worst slack at the 
      - 4,690,134, 53% (2,123.52 x 4,165.56 um L)
      - Top placement on the L outline
 
+   * - ci-6d2f63f
+     - 6d2f63f
+     - ``acq_lane``, 8 datapaths
+     - global placement (clean checkout, as CI)
+     - +0.561 / 0
+     - -0.605 / -0.258
+     - 
+     - 
+     - 550,687, 55%
+     - Rebuffer chains, trial at 16 datapaths (estimator pipelined)
+   * - ci-6d2f63f
+     - 6d2f63f
+     - ``dacnis_acq``
+     - global placement (clean checkout, as CI)
+     - +1.010 / 0 (lane paths not trusted)
+     - -0.759 / -0.316
+     - 
+     - 
+     - 4,700,002, 53%
+     - Top placement on the L outline
+
 n.r. means not recorded. The hold misses before the clock tree are all SRAM inputs fed straight from the wrapper's pin registers, as the specification expects (about 0.65 ns of delay a pin is still to be added).

@@ -291,7 +291,7 @@ module acq_lane_tb;
   logic        protocol_valid;
   logic        protocol_ready;
 
-  // Helpers
+  // Bench tasks
 
   function automatic logic [31:0] next_random(input logic [31:0] state);
     logic [31:0] value;

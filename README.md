@@ -4,13 +4,13 @@ Dacnis-ACQ is the DVB-S2X very-low-SNR header acquisition and carrier logger of 
 
 ![Placed top level: lanes in light blue, SRAMs in grey, top registers coloured by unit](doc/images/dacnis_acq_placed.png)
 
-**Status: not signed off.** The RTL, both benches, the constraints, the flow through global placement and the project's own checks are in, and CI runs them. Clock tree, routing, GDS and the full `signoff run` are not done yet. Figures below come from commit `3596d92` (runs `trial-8` in `runs/runs.rst`, the sign-off command's function checks and the project checks at that commit).
+**Status: not signed off.** The RTL, both benches, the constraints, the flow through global placement and the project's own checks are in, and CI runs them. Clock tree, routing, GDS and the full `signoff run` are not done yet. Figures below come from commit `3596d92` (runs `trial-8` and `ci-6d2f63f` in `runs/runs.rst`, the sign-off command's function checks and the project checks at that commit).
 
 ## Targets
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 8.695 ns, setup and hold at slow 1.08 V 125 C with 5% OCV, hold also fast | placed, ideal clocks: lane setup -0.075 ns before the estimator was pipelined (+0.84 ns on `u_est` in a trial after it); top +1.015 ns through views that are not trusted (flat estimate -0.261 ns); hold not repaired yet | trial-8, flat-timing on placed stand-ins |
+| Core clock | 8.695 ns, setup and hold at slow 1.08 V 125 C with 5% OCV, hold also fast | placed, ideal clocks: lane setup +0.561 ns (-0.075 ns before the estimator was pipelined); top +1.010 ns through views that are not trusted (flat estimate -0.261 ns); hold not repaired yet | ci-6d2f63f, flat-timing on placed stand-ins |
 | Signed off | SIGNOFF PASS at both levels | not run beyond lock, design, bench, mutants and early | CI |
 | Lane start utilization | 54% | 53.99% at floorplan (lane 1,001.76 x 1,013.04 um) | channel-widths |
 | Channels between lanes | at most 40 um | 37.80 um (spine 120 um) | channel-widths |
