@@ -150,7 +150,7 @@ The symbol stream takes two register stages in the top, one at the top's pins an
 
 The hub routes are measured on the top floorplan from the east end of the hub channel, between ``u_stats`` and ``u_ctx``, to each lane's pin groups. The near lanes' groups lie 130 to 800 um away and the far lanes' 1,110 to 1,910 um, the longest being lane 1's configuration group. For that route the outside delay is 1.05 x (0.41 + 1.9 x 1.25 + 0.3) = 3.2 ns on an input, and 1.05 x (1.9 x 1.25 + 0.39 + 0.3) = 3.2 ns on an output, so 4.0 ns leaves 0.7 ns of margin at the top and 8.695 - 0.25 - 4.0 = 4.4 ns inside the lane. At placement the lane's longest hub paths take 3.3 ns (from ``cfg_addr`` to the read data register) and 3.7 ns (to ``rpt_data``), each with 0.7 ns to spare.
 
-The reset reaches all 3,011 flops of the lane through the lane's own buffer tree, which takes about 3 ns at placement. Its outside delay is 1.05 x (0.41 + 1.6 x 1.25 + 0.3) = 2.9 ns, so it gets 3.5 ns and the lane keeps 4.9 ns for its tree and the recovery check.
+The reset reaches all 2,518 flops of the lane through the lane's own buffer tree, which takes about 3 ns at placement. Its outside delay is 1.05 x (0.41 + 1.6 x 1.25 + 0.3) = 2.9 ns, so it gets 3.5 ns and the lane keeps 4.9 ns for its tree and the recovery check.
 
 ``scan_en`` and ``test_mode`` are held by case analysis in both modes. ``scan_in`` and ``scan_out`` get the hub budget in ``func``, which binds the first and last flop of each chain once the chains are stitched. In ``shift`` every lane port has 10 ns of the 40 ns clock, as at the top.
 
@@ -166,16 +166,16 @@ The lane is sized from its first synthesis at the specification's start utilizat
 
    * - Figure
      - Value
-   * - Cells after scan replacement (21,410 logic cells, 3,011 flops)
-     - 363,490 um2
+   * - Cells after scan replacement (17,718 logic cells, 2,518 flops)
+     - 301,905 um2
    * - Three 512x32 SRAMs of 416.64 x 191.34 um
      - 239,160 um2
    * - Core at 54%
-     - 1,116,019 um2
-   * - Core, 279 rows by 2,205 sites
-     - 1,058.40 x 1,054.62 um
+     - 1,001,972 um2
+   * - Core, 265 rows by 2,084 sites
+     - 1,000.32 x 1,001.70 um
    * - Die, with two rows above and below the core
-     - 1,058.40 x 1,069.74 um
+     - 1,000.32 x 1,016.82 um
 
 The core height is the whole number of 3.78 um rows nearest to a square, and the width is the number of 0.48 um sites that keeps the utilization at or just below 54%. The two rows at the top and bottom keep the cells off the outline, and the core spans the full width so that the abstract obstructs the whole lane.
 
@@ -210,7 +210,7 @@ The lane routes signals on Metal2 to Metal5. Its grid has Metal1 rails, TopMetal
 Top floorplan
 -------------
 
-Every top figure follows from the lane's outline (W = 1,058.40 um, H = 1,069.74 um), a spine S = 120 um wide and a gap G = 37.8 um (ten rows) between lanes. The outline is an L, and the channelizer's notch lies outside it.
+Every top figure follows from the lane's outline (W = 1,000.32 um, H = 1,016.82 um), a spine S = 120 um wide and a gap G = 37.8 um (ten rows) between lanes. The outline is an L, and the channelizer's notch lies outside it.
 
 .. list-table::
    :header-rows: 1
@@ -219,32 +219,32 @@ Every top figure follows from the lane's outline (W = 1,058.40 um, H = 1,069.74 
      - x (um)
      - y (um)
    * - corner
-     - 0 to W = 1,058.40
-     - 0 to 2H + 2G = 2,215.08
+     - 0 to W = 1,000.32
+     - 0 to 2H + 2G = 2,109.24
    * - lane 0 (R180)
-     - 0 to 1,058.40
-     - 2,215.08 to 3,284.82
+     - 0 to 1,000.32
+     - 2,109.24 to 3,126.06
    * - lane 1 (R180)
-     - 0 to 1,058.40
-     - 3,322.62 to 4,392.36
+     - 0 to 1,000.32
+     - 3,163.86 to 4,180.68
    * - spine
-     - 1,058.40 to 1,178.40
-     - 0 to 4,392.36
+     - 1,000.32 to 1,120.32
+     - 0 to 4,180.68
    * - lane 2 (R0)
-     - 1,178.40 to 2,236.80
-     - 0 to 1,069.74
+     - 1,120.32 to 2,120.64
+     - 0 to 1,016.82
    * - lane 3 (R0)
-     - 1,178.40 to 2,236.80
-     - 1,107.54 to 2,177.28
+     - 1,120.32 to 2,120.64
+     - 1,054.62 to 2,071.44
    * - notch, outside the outline
-     - 1,178.40 to 2,236.80
-     - 2,215.08 to 4,392.36
+     - 1,120.32 to 2,120.64
+     - 2,109.24 to 4,180.68
 
-The bounding rectangle is 2W + S = 2,236.80 um by 4H + 3G = 4,392.36 um, and the notch takes 23.5% of it. The gaps between lanes 0 and 1 and between lanes 2 and 3, and the strip above lane 3, are each 37.8 um, within the 40 um limit. Every lane origin lies on the 3.78 um row and 0.48 um site grid. In R180 a lane's pins face east onto the spine with its symbol group at the south end, and in R0 they face west with the symbol group at the north end, so both near lanes have their symbol pins next to the notch's inner corner.
+The bounding rectangle is 2W + S = 2,120.64 um by 4H + 3G = 4,180.68 um, and the notch takes 23.4% of it. The gaps between lanes 0 and 1 and between lanes 2 and 3, and the strip above lane 3, are each 37.8 um, within the 40 um limit. Every lane origin lies on the 3.78 um row and 0.48 um site grid. In R180 a lane's pins face east onto the spine with its symbol group at the south end, and in R0 they face west with the symbol group at the north end, so both near lanes have their symbol pins next to the notch's inner corner.
 
 ``u_ctx`` (R0) and ``u_stats`` (MX) sit at the east side of the corner, one above the other, with their pin edges facing across a 150 um hub channel. ``u_ctx`` is 10 um below the corner's top edge. ``u_log`` (MX) sits 60 um above the bottom edge with its pins up, which leaves a channel for the bottom pins.
 
-Streams 0 and 1 enter on the notch's vertical edge on Metal3, starting just above its inner corner, and streams 2 and 3 on its horizontal edge on Metal2, starting just east of the corner. Each stream is one block of 26 pins in the order valid, ready, start, tag, data. Clocks, resets, APB, log and scan pins sit on the bottom edge under the corner on Metal2, 4.8 um apart, in the groups scan, APB, core clock and reset, and log.
+Streams 0 and 1 enter on the notch's vertical edge on Metal3, starting just above its inner corner, and streams 2 and 3 on its horizontal edge on Metal2, starting just east of the corner. Each stream is one block of 26 pins in the order valid, ready, start, tag, data. Clocks, resets, APB, log and scan pins sit on the bottom edge under the corner on Metal2, 4.32 um (nine tracks) apart, in the groups scan, APB, core clock and reset, and log. The 196 pins and the gaps between their groups take 933 um of the corner's width.
 
 The top routes signals on Metal2 to TopMetal1. The lane abstracts obstruct Metal1 to TopMetal1 over their whole outline, so no top signal crosses a lane. The top grid has Metal1 rails and TopMetal1 straps where the top has rows, TopMetal2 straps 5 um wide at a 75.6 um pitch over the whole L, which are the top's supply pins at the outline, Metal5 straps over each SRAM, and vias from TopMetal2 down to every lane's TopMetal1 supply pins where they cross. The row under the notch's lower edge is blocked, because pdngen lays no rail along that edge.
 
@@ -253,7 +253,50 @@ At placement the top's own cells take about 181,000 um2, under a tenth of the co
 Scan plan
 ---------
 
-Every flop becomes a scan flop before the power grid is built, and its scan enable joins ``scan_en`` at the same time. The chains are stitched after placement, by location: four in each lane on ``scan_in[3:0]`` and ``scan_out[3:0]``, about 750 flops each, and at the top four on ``clk`` (``scan_in[19:16]``) and one on ``pclk`` (``scan_in[20]``). No chain ends on a synchronizer's first stage. Until the chains are stitched, the scan data pins are the only endpoints that the flow lets stay unconstrained.
+Every flop becomes a scan flop before the power grid is built, and its scan enable joins ``scan_en`` at the same time. The chains are stitched after placement, by location: four in each lane on ``scan_in[3:0]`` and ``scan_out[3:0]``, about 630 flops each, and at the top four on ``clk`` (``scan_in[19:16]``) and one on ``pclk`` (``scan_in[20]``). No chain ends on a synchronizer's first stage. Until the chains are stitched, the scan data pins and the top's ports behind the lanes' scan outputs are the only endpoints that the flow lets stay unconstrained.
+
+Clock tree
+----------
+
+Both levels build the tree with OpenROAD's tree builder, from the placed netlist or, once scan is in the flow, from the stitched one (``CTS_FROM`` in ``flow/flow.mk``). The root buffer is ``sg13g2_buf_16`` and the tree uses ``sg13g2_buf_4`` and ``sg13g2_buf_8``. Liberty gives every kit cell a fanout limit of 8, and the limit binds clock nets too, so the leaf clusters take at most eight sinks within 60 um, and the trunk has a buffer every 100 um.
+
+Once the tree is built, ``clock_tree_built`` is set and the SDC is read again, so that every port budget counts from the propagated mean clock arrival. Setup and hold are then repaired with the slow and the fast corner loaded, setup to a margin of 0.05 ns and hold to 0.12 ns in the lane and 0.3 ns at the top, and the cells are legalized again. The hold margins cover what routing changes after the tree. In the lane one SRAM input lost 0.11 ns of hold between the tree and extraction, and at the top, with a margin of 0.08 ns, an input of ``u_log`` that was met after the tree missed by 0.25 ns once extracted.
+
+Every SRAM input needs hold repair. The macro's hold time at the slow corner is about 0.88 ns, and a register's clock to output is about 0.23 ns, so each input needs about 0.65 ns of added delay, which is two or three delay cells. They land in the hold band beyond each pin edge. In the lane, hold repair adds about 750 delay cells in all.
+
+The SRAMs' clock pins are balanced against the registers that talk to them. In the lane the tree builder's own macro tree lands close enough:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock pin
+     - Arrival against the registers' mean, slow corner
+   * - ``u_cap0`` ``A_CLK``
+     - +0.18 ns
+   * - ``u_cap1`` ``A_CLK``
+     - +0.05 ns
+   * - ``u_score`` ``A_CLK``
+     - +0.05 ns
+
+At the top the lanes and the SRAMs would share one macro tree, and the lanes bring their own insertion delay, so the SRAMs' clock pins are taken off the clock net before the tree is built and joined to the register leaf nearest each SRAM afterwards (``memory_clock_on_leaf``). The lanes' views give the insertion delay of the lane's own tree as ``max_clock_tree_path``, and the tree builder reaches each lane's ``clk`` pin that much earlier than the top's registers.
+
+Routing
+-------
+
+The lane routes on Metal2 to Metal5 and the top on Metal2 to TopMetal1. Global routing leaves out 65% of Metal2, 50% of Metal3 and 15% of each layer above, which keeps Metal2 free for pin access. Slew, setup and hold are repaired once more on the global routes, because their wires show the detours around the macros and load the long chains of small gates more than the placement estimate does. Without that repair the lane read 0.8 ns worse at global route than after the clock tree, and at the top a net that ran around ``u_stats`` reached a slew of 5.6 ns. After it, the lane's extracted setup slack comes out 0.15 ns better than at global route.
+
+Antenna violations on the global routes get ``sg13g2_antennanp`` diodes, in up to five rounds with a 30% margin on the ratio, and any left after detailed routing get up to two more rounds. The lane's abstract has no antenna figures, so the top's checker can't see a long top net that ends on a gate inside a lane, nor a top gate that a long lane net reaches. The top therefore places a diode beside every lane input pin and beside every top gate that a lane output drives, before global routing.
+
+The empty sites are filled with ``sg13g2_fill_1`` to ``sg13g2_fill_8`` before detailed routing. Decap cells stay out, because they break the Metal1 spacing rule M1.b.
+
+The final stage writes the database, the DEF, a netlist without the fill cells and one SPEF for each corner. The kit's extraction rules are nominal only, so the capacitance is scaled by 1.12 at the slow corner and 0.88 at the fast one, which is the spread of its other rule sets. KLayout streams the GDS from the DEF and merges the kit's cells, the SRAMs and, at the top, the lane's own GDS by reference to their files.
+
+The top is placed, built and timed with views of the routed lane. Each corner's Liberty view is written in a session with only that corner loaded, from the extracted SPEF with the clock propagated, and without the SDC's driving cells and derates. The abstract comes from the routed lane too. CI's early runs take views of the placed lane instead, which is enough for the constraints checks and keeps them short. The view source is part of each view's stamp, so the flow writes the views again whenever it switches.
+
+Power feed
+----------
+
+The lane is fed through its TopMetal1 straps, which are its supply pins. The top is fed where its TopMetal2 straps end on the outline, because that is where the chip's grid joins it. Fed along the whole strap pins instead, the drop would read close to zero and show nothing. The feed points are listed under ``[power]`` in ``signoff/dacnis_acq.toml``, and ``flow/power_sources.tcl`` writes them from the power grid stage, so they must be written again whenever the top's outline or grid changes. The drop may be at most 1.2% of the supply in the lane and 1.8% at the top.
 
 Checks
 ------

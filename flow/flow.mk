@@ -24,17 +24,41 @@ LANE_KIT := $(KIT_CELLS) $(call kit_memory,RM_IHPSG13_1P_512x32_c2_bm_bist)
 TOP_KIT := $(KIT_CELLS) $(call kit_memory,RM_IHPSG13_1P_512x64_c2_bm_bist)
 SYNTH_KIT := $(KIT_CELLS) $(call kit_memory,RM_IHPSG13_1P_512x32_c2_bm_bist) $(call kit_memory,RM_IHPSG13_1P_512x64_c2_bm_bist)
 
+KIT_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+KIT_GDS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+LANE_LEFS := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
+TOP_LEFS := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(LANE_BUILD)/acq_lane.lef
+LANE_GDS := $(KIT_GDS) $(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds
+TOP_GDS := $(LANE_BUILD)/6_final.gds $(KIT_GDS) $(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
+KLAYOUT ?= klayout
+
 SYNTH_SCRIPTS := flow/synth.tcl flow/abc.script flow/unit_cells.py flow/design_sources.py
 SESSION_SCRIPTS := flow/open.tcl flow/rc.tcl
+
+# The top takes the routed lane's views whenever the full flow is built,
+# and the placed lane's otherwise, which keeps CI's early runs short. The
+# source is part of each view's stamp, so a switch writes them again.
+FULL_GOALS := all flow top-cts top-grt top-route top-final top-gds
+LANE_VIEW_SOURCE ?= $(if $(filter $(FULL_GOALS),$(or $(MAKECMDGOALS),all)),6_final,4_place)
+LANE_VIEW_STAGE := $(if $(filter 6_final,$(LANE_VIEW_SOURCE)),lane-final,lane-place)
 
 LANE_ENV := env LEVEL=acq_lane BUILD=$(LANE_BUILD) DESIGN=$(LANE_DESIGN)
 TOP_ENV := env LEVEL=dacnis_acq BUILD=$(TOP_BUILD) DESIGN=$(TOP_DESIGN) LANE_VIEWS=$(LANE_BUILD)
 LANE_VIEWS := $(LANE_BUILD)/acq_lane.lef $(LANE_BUILD)/acq_lane_slow.lib $(LANE_BUILD)/acq_lane_typ.lib $(LANE_BUILD)/acq_lane_fast.lib
 
-.PHONY: flow flow-ci lane-synth lane-floorplan lane-pdn lane-place lane-views \
-  top-synth top-floorplan top-pdn top-place check-floorplan check-floorplan-top check-floorplan-case
+# The clock tree starts from the placed netlist, or from the stitched one
+# once scan is in the flow (CTS_FROM := scan).
+CTS_FROM := place
+-include flow/scan.mk
 
-flow: lane-views top-place check-floorplan check-floorplan-top
+.PHONY: flow flow-ci lane-synth lane-floorplan lane-pdn lane-place lane-views \
+  lane-cts lane-grt lane-route lane-final lane-gds \
+  top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-final top-gds \
+  check-floorplan check-floorplan-top check-floorplan-case
+
+flow: lane-gds top-gds check-floorplan check-floorplan-top
 
 # The partition through placement, as CI runs it
 flow-ci: lane-place check-floorplan
@@ -64,13 +88,45 @@ lane-place: lane-pdn
 	  --outputs $(LANE_BUILD)/4_place.odb \
 	  -- $(LANE_ENV) $(OPENROAD) -no_init -exit flow/place.tcl
 
+lane-cts: lane-$(CTS_FROM)
+	$(FLOW_STAMP) $(LANE_BUILD)/5_cts \
+	  --inputs $(LANE_BUILD)/4_$(CTS_FROM).odb flow/cts.tcl constraints/acq_lane.sdc /opt/signoff/sdc.tcl flow/acq_lane/settings.tcl $(SESSION_SCRIPTS) $(LANE_KIT) \
+	  --outputs $(LANE_BUILD)/5_cts.odb \
+	  -- $(LANE_ENV) START=4_$(CTS_FROM) $(OPENROAD) -no_init -exit flow/cts.tcl
+
+lane-grt: lane-cts
+	$(FLOW_STAMP) $(LANE_BUILD)/6_grt \
+	  --inputs $(LANE_BUILD)/5_cts.odb flow/grt.tcl constraints/acq_lane.sdc /opt/signoff/sdc.tcl flow/acq_lane/settings.tcl $(SESSION_SCRIPTS) $(LANE_KIT) \
+	  --outputs $(LANE_BUILD)/6_grt.odb $(LANE_BUILD)/6_grt.guide \
+	  -- $(LANE_ENV) $(OPENROAD) -no_init -exit flow/grt.tcl
+
+lane-route: lane-grt
+	$(FLOW_STAMP) $(LANE_BUILD)/6_route \
+	  --inputs $(LANE_BUILD)/6_grt.odb $(LANE_BUILD)/6_grt.guide flow/route.tcl flow/acq_lane/settings.tcl $(SESSION_SCRIPTS) $(LANE_KIT) \
+	  --outputs $(LANE_BUILD)/6_route.odb \
+	  -- $(LANE_ENV) $(OPENROAD) -no_init -exit flow/route.tcl
+
+lane-final: lane-route
+	$(FLOW_STAMP) $(LANE_BUILD)/6_final \
+	  --inputs $(LANE_BUILD)/6_route.odb flow/final.tcl constraints/acq_lane.sdc /opt/signoff/sdc.tcl flow/acq_lane/settings.tcl $(SESSION_SCRIPTS) $(LANE_KIT) \
+	  --outputs $(LANE_BUILD)/6_final.odb $(LANE_BUILD)/6_final.def $(LANE_BUILD)/6_final.v $(foreach corner,slow typ fast,$(LANE_BUILD)/6_final_$(corner).spef) \
+	  -- $(LANE_ENV) $(OPENROAD) -no_init -exit flow/final.tcl
+
+lane-gds: lane-final
+	$(FLOW_STAMP) $(LANE_BUILD)/6_gds \
+	  --inputs $(LANE_BUILD)/6_final.def flow/gds.py $(KIT_MAP) $(LANE_LEFS) $(LANE_GDS) \
+	  --outputs $(LANE_BUILD)/6_final.gds \
+	  -- $(KLAYOUT) -zz -r flow/gds.py -rd design=acq_lane -rd source=$(LANE_BUILD)/6_final.def -rd out=$(LANE_BUILD)/6_final.gds \
+	  -rd map=$(KIT_MAP) -rd lefs="$(LANE_LEFS)" -rd gds="$(LANE_GDS)" -rd blocks=
+
 # one session a corner, one after another
-lane-views: lane-place
+lane-views: $(LANE_VIEW_STAGE)
 	for corner in slow typ fast; do \
 	  $(FLOW_STAMP) $(LANE_BUILD)/5_views_$$corner \
-	    --inputs $(LANE_BUILD)/4_place.odb flow/views.tcl constraints/acq_lane.sdc /opt/signoff/sdc.tcl flow/acq_lane/settings.tcl $(SESSION_SCRIPTS) $(LANE_KIT) \
+	    --inputs $(LANE_BUILD)/$(LANE_VIEW_SOURCE).odb $(if $(filter 6_final,$(LANE_VIEW_SOURCE)),$(LANE_BUILD)/6_final_$$corner.spef) \
+	      flow/views.tcl constraints/acq_lane.sdc /opt/signoff/sdc.tcl flow/acq_lane/settings.tcl $(SESSION_SCRIPTS) $(LANE_KIT) \
 	    --outputs $(LANE_BUILD)/acq_lane_$$corner.lib \
-	    -- $(LANE_ENV) CORNER=$$corner $(OPENROAD) -no_init -exit flow/views.tcl || exit 1; \
+	    -- $(LANE_ENV) CORNER=$$corner VIEW_SOURCE=$(LANE_VIEW_SOURCE) $(OPENROAD) -no_init -exit flow/views.tcl || exit 1; \
 	done
 
 # top
@@ -97,6 +153,38 @@ top-place: top-pdn
 	  --inputs $(TOP_BUILD)/3_pdn.odb $(LANE_VIEWS) flow/place.tcl constraints/dacnis_acq.sdc /opt/signoff/sdc.tcl flow/dacnis_acq/settings.tcl $(SESSION_SCRIPTS) $(TOP_KIT) \
 	  --outputs $(TOP_BUILD)/4_place.odb \
 	  -- $(TOP_ENV) $(OPENROAD) -no_init -exit flow/place.tcl
+
+top-cts: top-$(CTS_FROM)
+	$(FLOW_STAMP) $(TOP_BUILD)/5_cts \
+	  --inputs $(TOP_BUILD)/4_$(CTS_FROM).odb $(LANE_VIEWS) flow/cts.tcl constraints/dacnis_acq.sdc /opt/signoff/sdc.tcl flow/dacnis_acq/settings.tcl $(SESSION_SCRIPTS) $(TOP_KIT) \
+	  --outputs $(TOP_BUILD)/5_cts.odb \
+	  -- $(TOP_ENV) START=4_$(CTS_FROM) $(OPENROAD) -no_init -exit flow/cts.tcl
+
+top-grt: top-cts
+	$(FLOW_STAMP) $(TOP_BUILD)/6_grt \
+	  --inputs $(TOP_BUILD)/5_cts.odb $(LANE_VIEWS) flow/grt.tcl constraints/dacnis_acq.sdc /opt/signoff/sdc.tcl flow/dacnis_acq/settings.tcl $(SESSION_SCRIPTS) $(TOP_KIT) \
+	  --outputs $(TOP_BUILD)/6_grt.odb $(TOP_BUILD)/6_grt.guide \
+	  -- $(TOP_ENV) $(OPENROAD) -no_init -exit flow/grt.tcl
+
+top-route: top-grt
+	$(FLOW_STAMP) $(TOP_BUILD)/6_route \
+	  --inputs $(TOP_BUILD)/6_grt.odb $(TOP_BUILD)/6_grt.guide $(LANE_VIEWS) flow/route.tcl flow/dacnis_acq/settings.tcl $(SESSION_SCRIPTS) $(TOP_KIT) \
+	  --outputs $(TOP_BUILD)/6_route.odb \
+	  -- $(TOP_ENV) $(OPENROAD) -no_init -exit flow/route.tcl
+
+top-final: top-route
+	$(FLOW_STAMP) $(TOP_BUILD)/6_final \
+	  --inputs $(TOP_BUILD)/6_route.odb $(LANE_VIEWS) flow/final.tcl constraints/dacnis_acq.sdc /opt/signoff/sdc.tcl flow/dacnis_acq/settings.tcl $(SESSION_SCRIPTS) $(TOP_KIT) \
+	  --outputs $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(foreach corner,slow typ fast,$(TOP_BUILD)/6_final_$(corner).spef) \
+	  -- $(TOP_ENV) $(OPENROAD) -no_init -exit flow/final.tcl
+
+# the lanes' own layout goes in by reference to the lane's GDS
+top-gds: top-final lane-gds
+	$(FLOW_STAMP) $(TOP_BUILD)/6_gds \
+	  --inputs $(TOP_BUILD)/6_final.def flow/gds.py $(KIT_MAP) $(TOP_LEFS) $(TOP_GDS) \
+	  --outputs $(TOP_BUILD)/6_final.gds \
+	  -- $(KLAYOUT) -zz -r flow/gds.py -rd design=dacnis_acq -rd source=$(TOP_BUILD)/6_final.def -rd out=$(TOP_BUILD)/6_final.gds \
+	  -rd map=$(KIT_MAP) -rd lefs="$(TOP_LEFS)" -rd gds="$(TOP_GDS)" -rd blocks=acq_lane
 
 # floorplan and scan targets of each placed level
 check-floorplan: lane-place

@@ -24,6 +24,9 @@ foreach corner $corners {
   }
 }
 
+# cells that repair must not pick
+set repair_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp sg13g2_fill* sg13g2_decap* sg13g2_tie*}
+
 # Constraints in the given mode. Any warning while the SDC is read fails the
 # stage, so that a name which matches nothing never passes unseen.
 proc read_constraints {mode} {
@@ -40,7 +43,8 @@ proc read_constraints {mode} {
 
 # Unconstrained endpoints, missing clocks, loops: any finding fails the
 # stage. Until the chains are stitched the scan data pins have no driver,
-# and they are the only endpoints that may stay unconstrained.
+# and they and the ports behind a block's scan outputs are the only
+# endpoints that may stay unconstrained.
 proc check_constraints {stage} {
   global build
   tee -quiet -variable findings {check_setup -verbose}
@@ -51,6 +55,21 @@ proc check_constraints {stage} {
   foreach pin [get_pins -quiet */SCD] {
     set iterm [sta::sta_to_db_pin $pin]
     if {[$iterm getNet] eq "NULL"} { dict set open_scan_pins [get_full_name $pin] 1 }
+  }
+  foreach term [[ord::get_db_block] getBTerms] {
+    if {[$term getIoType] ne "OUTPUT" || [$term getNet] eq "NULL"} continue
+    set net [$term getNet]
+    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+      set driver [lindex [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+      if {$driver eq ""} break
+      set master [[$driver getInst] getMaster]
+      if {[$master isBlock] && [string match scan_out* [[$driver getMTerm] getName]]} {
+        dict set open_scan_pins [$term getName] 1
+        break
+      }
+      if {![string match sg13g2_buf_* [$master getName]]} break
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
   }
   set unstitched 0
   set faults {}
@@ -66,7 +85,7 @@ proc check_constraints {stage} {
   if {[llength $faults]} {
     error "check_setup: [llength $faults] findings, first [lrange $faults 0 4] (see $build/reports/${stage}_check_setup.rpt)"
   }
-  puts "constraints: clean, $unstitched scan data pins wait for stitching"
+  puts "constraints: clean, $unstitched scan pins wait for stitching"
 }
 
 # Every macro placed and fixed, inside the core, on the grid, and clear of the others
@@ -128,6 +147,56 @@ proc read_physical_views {} {
   if {$level eq "dacnis_acq"} {
     read_lef $lane_views/acq_lane.lef
   }
+}
+
+# Parasitics of the routed layout, one SPEF a corner. The kit's rules are
+# nominal only, so the capacitance is scaled by 1.12 at the slow corner and
+# 0.88 at the fast one, which is the spread of its other rule sets.
+proc write_corner_parasitics {name} {
+  global build
+  define_process_corner -ext_model_index 0 nominal
+  extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+  write_spef $build/$name.spef
+  set handle [open $build/$name.spef]
+  set text [read $handle]
+  close $handle
+  foreach {corner scale} {slow 1.12 typ 1 fast 0.88} {
+    set handle [open $build/${name}_$corner.spef w]
+    puts -nonewline $handle [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $text]
+    close $handle
+  }
+}
+
+proc read_corner_parasitics {name} {
+  global build corners
+  foreach corner $corners {
+    if {[llength $corners] > 1} {
+      read_spef -corner $corner $build/${name}_$corner.spef
+    } else {
+      read_spef $build/${name}_$corner.spef
+    }
+  }
+}
+
+# Slack of every loaded corner, then area and cells
+proc write_summary {stage} {
+  global build corners
+  set summary $build/reports/${stage}_summary.rpt
+  set handle [open $summary w]
+  foreach corner $corners {
+    foreach delay {max min} {
+      set corner_args [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+      set slack [worst_slack -$delay {*}$corner_args]
+      set total [total_negative_slack -$delay {*}$corner_args]
+      puts $handle [format "%-5s %s worst %.3f total %.3f" $corner [dict get {max setup min hold} $delay] $slack $total]
+    }
+  }
+  close $handle
+  tee -quiet -append -file $summary {report_design_area}
+  tee -quiet -append -file $summary {report_cell_usage}
+  set timing $build/reports/${stage}_timing.rpt
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 > $timing
+  report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 >> $timing
 }
 
 proc save {name} {

@@ -6,8 +6,7 @@ source flow/rc.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 check_constraints 4_place
 
-# cells that repair must not pick
-set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_ebufn* sg13g2_einvn* sg13g2_antennanp sg13g2_fill* sg13g2_decap* sg13g2_tie*}
+set_dont_use $repair_dont_use
 
 # A buffer at every port that switches. buffer_ports leaves out the inputs
 # under case analysis, and insert_buffer crashes on a flat netlist, so those
@@ -40,8 +39,20 @@ foreach term [[ord::get_db_block] getBTerms] {
 set placement_options [list -timing_driven -density $place_density]
 if {$routability_driven} { lappend placement_options -routability_driven }
 global_placement {*}$placement_options
+
+# Synthesis maps every constant to one tie cell, whose net then reaches
+# every flop without a reset. Each load gets a tie cell of its own.
+repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
+repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
 estimate_parasitics -placement
 repair_design
+
+# repair_design passes over nets that case analysis holds constant, which
+# left scan_en on one buffer for every flop. Both test pins get their trees
+# with the case lifted for a moment.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+read_constraints func
 repair_timing -setup -setup_margin $setup_margin
 
 # Setup repair can string rebuffers along a side path and then fail on that
@@ -76,19 +87,5 @@ check_supplies
 
 # results
 estimate_parasitics -placement
-set timing $build/reports/4_place_timing.rpt
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 > $timing
-report_checks -path_delay min -group_path_count 5 -digits 3 >> $timing
-set summary $build/reports/4_place_summary.rpt
-set handle [open $summary w]
-foreach corner $corners {
-  foreach delay {max min} {
-    set slack [worst_slack -$delay -corner $corner]
-    set total [total_negative_slack -$delay -corner $corner]
-    puts $handle [format "%-5s %s worst %.3f total %.3f" $corner [dict get {max setup min hold} $delay] $slack $total]
-  }
-}
-close $handle
-tee -quiet -append -file $summary {report_design_area}
-tee -quiet -append -file $summary {report_cell_usage}
+write_summary 4_place
 save 4_place

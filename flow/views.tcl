@@ -1,10 +1,13 @@
-# Lane views for the top
+# Lane views for the top, from the placed lane for early runs or from the
+# routed one
 
 # Each corner gets a session of its own, because with several corners loaded
 # every view takes the slow corner's clock to output.
 set only_corner $::env(CORNER)
 source flow/open.tcl
-read_db $build/4_place.odb
+set source $::env(VIEW_SOURCE)
+read_db $build/$source.odb
+if {$source eq "6_final"} { set ::clock_tree_built 1 }
 
 # The SDC's port drivers stay out of the views, since write_timing_model
 # would count the clock driver into every arc; derates stay out too, because
@@ -16,8 +19,12 @@ rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
 unset_timing_derate
 
-source flow/rc.tcl
-estimate_parasitics -placement
+if {$source eq "6_final"} {
+  read_spef $build/6_final_$only_corner.spef
+} else {
+  source flow/rc.tcl
+  estimate_parasitics -placement
+}
 write_timing_model -library_name acq_lane_$only_corner -cell_name acq_lane $build/acq_lane_$only_corner.lib
 if {$only_corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $build/acq_lane.lef

@@ -42,3 +42,16 @@ set top_signal_layer Metal5
 set routability_driven 1
 set place_density 0.70
 set setup_margin 0.05
+
+# clock tree
+set cts_root_buffer sg13g2_buf_16
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8}
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffer_distance 100
+set hold_margin 0.12
+set memory_clock_on_leaf 0
+
+# routing
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set protected_blocks {}

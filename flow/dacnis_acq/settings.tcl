@@ -53,7 +53,8 @@ set cts_buffers {sg13g2_buf_4 sg13g2_buf_8}
 set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 100
-set hold_margin 0.08
+set hold_margin 0.3
+set memory_clock_on_leaf 1
 
 # routing
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}

@@ -1,0 +1,52 @@
+# Scan stitching after placement, and the shift simulation of each level
+
+SCAN_SHIFT := $(FLOW_PYTHON) scripts/scan_shift.py
+KIT_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+LANE_MODELS := $(KIT_MODELS) $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v
+TOP_MODELS := $(LANE_MODELS) $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
+SCAN_CASES := wrong_length broken_chain
+
+.PHONY: lane-scan top-scan scan-shift-lane scan-shift-top scan-shift-cases
+
+lane-scan: lane-place
+	$(FLOW_STAMP) $(LANE_BUILD)/4_scan \
+	  --inputs $(LANE_BUILD)/4_place.odb flow/scan.tcl constraints/acq_lane.sdc /opt/signoff/sdc.tcl flow/acq_lane/settings.tcl $(SESSION_SCRIPTS) $(LANE_KIT) \
+	  --outputs $(LANE_BUILD)/4_scan.odb $(LANE_BUILD)/4_scan.v $(LANE_BUILD)/4_scan.chains \
+	  -- $(LANE_ENV) $(OPENROAD) -no_init -exit flow/scan.tcl
+
+top-scan: top-place
+	$(FLOW_STAMP) $(TOP_BUILD)/4_scan \
+	  --inputs $(TOP_BUILD)/4_place.odb $(LANE_VIEWS) flow/scan.tcl constraints/dacnis_acq.sdc /opt/signoff/sdc.tcl flow/dacnis_acq/settings.tcl $(SESSION_SCRIPTS) $(TOP_KIT) \
+	  --outputs $(TOP_BUILD)/4_scan.odb $(TOP_BUILD)/4_scan.v $(TOP_BUILD)/4_scan.chains \
+	  -- $(TOP_ENV) $(OPENROAD) -no_init -exit flow/scan.tcl
+
+# shift simulation; the top's runs through the lanes' own chains
+scan-shift-lane: lane-scan
+	$(FLOW_STAMP) $(LANE_BUILD)/scan_shift \
+	  --inputs $(LANE_BUILD)/4_scan.v $(LANE_BUILD)/4_scan.chains scripts/scan_shift.py $(LANE_MODELS) \
+	  --outputs $(LANE_BUILD)/reports/scan_shift.txt \
+	  -- $(SCAN_SHIFT) --netlist $(LANE_BUILD)/4_scan.v --chains $(LANE_BUILD)/4_scan.chains \
+	    --work $(LANE_BUILD)/scan_shift --report $(LANE_BUILD)/reports/scan_shift.txt
+	cat $(LANE_BUILD)/reports/scan_shift.txt
+
+scan-shift-top: top-scan lane-scan
+	$(FLOW_STAMP) $(TOP_BUILD)/scan_shift \
+	  --inputs $(TOP_BUILD)/4_scan.v $(TOP_BUILD)/4_scan.chains $(LANE_BUILD)/4_scan.v $(LANE_BUILD)/4_scan.chains scripts/scan_shift.py $(TOP_MODELS) \
+	  --outputs $(TOP_BUILD)/reports/scan_shift.txt \
+	  -- $(SCAN_SHIFT) --netlist $(TOP_BUILD)/4_scan.v --chains $(TOP_BUILD)/4_scan.chains \
+	    --partition $(LANE_BUILD)/4_scan.v:$(LANE_BUILD)/4_scan.chains \
+	    --work $(TOP_BUILD)/scan_shift --report $(TOP_BUILD)/reports/scan_shift.txt
+	cat $(TOP_BUILD)/reports/scan_shift.txt
+
+# Each case must be rejected by the comparison on the chain that it
+# changes; a crash or any other fault fails the target.
+scan-shift-cases: lane-scan
+	for case in $(SCAN_CASES); do \
+	  $(FLOW_STAMP) $(LANE_BUILD)/scan_shift_$$case \
+	    --inputs tests/cases/scan_shift_$$case.txt $(LANE_BUILD)/4_scan.v $(LANE_BUILD)/4_scan.chains scripts/scan_shift.py $(LANE_MODELS) \
+	    --outputs $(LANE_BUILD)/reports/scan_shift_$$case.txt \
+	    -- $(SCAN_SHIFT) --netlist $(LANE_BUILD)/4_scan.v --chains $(LANE_BUILD)/4_scan.chains \
+	      --case tests/cases/scan_shift_$$case.txt --expect-rejection \
+	      --work $(LANE_BUILD)/scan_shift_$$case --report $(LANE_BUILD)/reports/scan_shift_$$case.txt || exit 1; \
+	done
