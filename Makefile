@@ -46,3 +46,11 @@ pictures: lane-place top-place
 	klayout -zz -rd boxes=$(LANE_BUILD)/4_place_boxes.csv -rd picture=doc/images/acq_lane_placed.png -rd width=500 -rd height=505 -r scripts/layout_picture.py
 	env ODB=$(TOP_BUILD)/4_place.odb CSV=$(TOP_BUILD)/4_place_boxes.csv $(OPENROAD) -no_init -exit scripts/layout_cells.tcl
 	klayout -zz -rd boxes=$(TOP_BUILD)/4_place_boxes.csv -rd picture=doc/images/dacnis_acq_placed.png -rd width=300 -rd height=590 -r scripts/layout_picture.py
+
+# The whole sign-off: both levels to GDS, the command at each level, and
+# the project's own checks. It takes hours and runs outside CI.
+.PHONY: signoff
+signoff: flow
+	$(SIGNOFF) run signoff/acq_lane.toml -j $(JOBS) --out build/signoff/acq_lane
+	$(SIGNOFF) run signoff/dacnis_acq.toml -j $(JOBS) --out build/signoff/dacnis_acq
+	$(MAKE) checks scan-shift-lane scan-shift-top

@@ -78,4 +78,25 @@ One row a run that decided something. Setup and hold are the worst slack at the 
      - 4,700,002, 53%
      - Top placement on the L outline
 
+   * - route-2d490e9
+     - 2d490e9
+     - ``acq_lane``
+     - GDS
+     - +0.047 / 0 (flow, extracted)
+     - +0.403 / +0.123
+     - 0
+     - 0
+     - 597,663, 60%
+     - First route of both levels
+   * - route-2d490e9
+     - 2d490e9
+     - ``dacnis_acq``
+     - GDS
+     - -2.454 / -20.0 (flow, extracted)
+     - +0.178 / +0.008
+     - 0
+     - 0 (router)
+     - 4,780,100, 54%
+     - First route of both levels
+
 n.r. means not recorded. The hold misses before the clock tree are all SRAM inputs fed straight from the wrapper's pin registers, as the specification expects (about 0.65 ns of delay a pin is still to be added).
