@@ -33,7 +33,7 @@ Dacnis-ACQ is the DVB-S2X very-low-SNR header acquisition and carrier logger of 
 ## Open
 
 - Top setup (-2.232 ns) and electrical misses: keep the statistics and scheduler logic in the hub channel and repair after detailed route.
-- Scan stitching before the clock tree in the committed flow (`CTS_FROM := scan`), with the lanes' scan ports wired to the top pins, then the `[[allow]]` and `[[crossing]]` entries of both levels.
+- Scan stitching before the clock tree in the committed flow (`CTS_FROM := scan`), with the lanes' scan ports wired to the top pins.
 - Register names of the score rings, so that the RTL comparison matches them.
 - Flat timing on the routed netlists and SPEF, the top's DRC deck, and the top's record row.
 - MODCOD error rate at -10 dB is 2.4% to 3.6%, against the plan's 1e-4.
