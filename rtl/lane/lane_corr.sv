@@ -291,7 +291,7 @@ module lane_corr #(
     logic signed [12:0] drain_q;
     logic [24:0]        energy;
     logic               ring_clk;
-    logic [29:0]        ring [SIZE];
+    logic [SIZE-1:0][29:0] ring;
     logic [29:0]        ring_base;
 
     always_comb begin
