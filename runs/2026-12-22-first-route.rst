@@ -33,4 +33,6 @@ Lane
 Top
    ``u_statistics``'s logic was placed below ``u_stats`` while the wrapper's pin registers sit in the hub channel above it, so its nets run round the 785 um macro. One such net spans 300 um with 412 fF. Global route did not show these detours, so its repair missed them, and the long software write-data nets to the SRAMs (``mem_wdata``) have the same fault. The next run keeps the ``u_statistics`` and ``u_scheduler`` logic in the hub channel with a placement region and repairs after detailed route.
 
-The sign-off figures of both levels and the items still failing are in ``signoff/pending``.
+The lane's first sign-off run failed ``rtl`` as well: synthesis had flattened the unpacked score rings of ``lane_corr`` into one vector under another name, so the comparison with the RTL matched none of their 130 registers. Declared as packed arrays they keep their names. The lane was built again from synthesis (run route-12cdf54, setup +0.476 ns and hold +0.100 ns in the flow), and its sign-off run ended SIGNOFF OPEN: 27 checks pass, with setup +0.807 ns, hold +0.120 ns, DRC 0, LVS clean and IR 0.114%, and ``structure`` and ``constrained`` stay open until the chains are stitched in the committed flow.
+
+The items still failing are in ``signoff/pending``.

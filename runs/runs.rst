@@ -99,4 +99,15 @@ One row a run that decided something. Setup and hold are the worst slack at the 
      - 4,780,100, 54%
      - First route of both levels
 
+   * - route-12cdf54
+     - 12cdf54
+     - ``acq_lane``
+     - GDS and sign-off run
+     - +0.476 / 0 (flow, extracted)
+     - +0.332 / +0.100
+     - 0
+     - 0
+     - 598,672, 60%
+     - First route of both levels (score rings packed)
+
 n.r. means not recorded. The hold misses before the clock tree are all SRAM inputs fed straight from the wrapper's pin registers, as the specification expects (about 0.65 ns of delay a pin is still to be added).
