@@ -253,12 +253,12 @@ At placement the top's own cells take about 181,000 um2, under a tenth of the co
 Scan plan
 ---------
 
-Every flop becomes a scan flop before the power grid is built, and its scan enable joins ``scan_en`` at the same time. The chains are stitched after placement, by location: four in each lane on ``scan_in[3:0]`` and ``scan_out[3:0]``, about 630 flops each, and at the top four on ``clk`` (``scan_in[19:16]``) and one on ``pclk`` (``scan_in[20]``). No chain ends on a synchronizer's first stage. Until the chains are stitched, the scan data pins and the top's ports behind the lanes' scan outputs are the only endpoints that the flow lets stay unconstrained.
+Every flop becomes a scan flop before the power grid is built, and its scan enable joins ``scan_en`` at the same time. The chains are stitched after placement, by location: four in each lane on ``scan_in[3:0]`` and ``scan_out[3:0]``, about 630 flops each, and at the top four on ``clk`` (``scan_in[19:16]``) and one on ``pclk`` (``scan_in[20]``). No chain ends on a synchronizer's first stage. The stitching stage runs between placement and the clock tree, so the placement stage is the only one in which the scan data pins and the top's ports behind the lanes' scan outputs stay unconstrained.
 
 Clock tree
 ----------
 
-Both levels build the tree with OpenROAD's tree builder, from the placed netlist or, once scan is in the flow, from the stitched one (``CTS_FROM`` in ``flow/flow.mk``). The root buffer is ``sg13g2_buf_16`` and the tree uses ``sg13g2_buf_4`` and ``sg13g2_buf_8``. Liberty gives every kit cell a fanout limit of 8, and the limit binds clock nets too, so the leaf clusters take at most eight sinks within 60 um, and the trunk has a buffer every 100 um.
+Both levels build the tree with OpenROAD's tree builder, from the netlist with its scan chains stitched (``4_scan.odb``). The root buffer is ``sg13g2_buf_16`` and the tree uses ``sg13g2_buf_4`` and ``sg13g2_buf_8``. Liberty gives every kit cell a fanout limit of 8, and the limit binds clock nets too, so the leaf clusters take at most eight sinks within 60 um, and the trunk has a buffer every 100 um.
 
 Once the tree is built, ``clock_tree_built`` is set and the SDC is read again, so that every port budget counts from the propagated mean clock arrival. Setup and hold are then repaired with the slow and the fast corner loaded, setup to a margin of 0.05 ns and hold to 0.12 ns in the lane and 0.3 ns at the top, and the cells are legalized again. The hold margins cover what routing changes after the tree. In the lane one SRAM input lost 0.11 ns of hold between the tree and extraction, and at the top, with a margin of 0.08 ns, an input of ``u_log`` that was met after the tree missed by 0.25 ns once extracted.
 

@@ -40,7 +40,7 @@ SESSION_SCRIPTS := flow/open.tcl flow/rc.tcl
 # The top takes the routed lane's views whenever the full flow is built,
 # and the placed lane's otherwise, which keeps CI's early runs short. The
 # source is part of each view's stamp, so a switch writes them again.
-FULL_GOALS := all flow top-cts top-grt top-route top-final top-gds
+FULL_GOALS := all flow signoff top-cts top-grt top-route top-final top-gds
 LANE_VIEW_SOURCE ?= $(if $(filter $(FULL_GOALS),$(or $(MAKECMDGOALS),all)),6_final,4_place)
 LANE_VIEW_STAGE := $(if $(filter 6_final,$(LANE_VIEW_SOURCE)),lane-final,lane-place)
 
@@ -48,9 +48,8 @@ LANE_ENV := env LEVEL=acq_lane BUILD=$(LANE_BUILD) DESIGN=$(LANE_DESIGN)
 TOP_ENV := env LEVEL=dacnis_acq BUILD=$(TOP_BUILD) DESIGN=$(TOP_DESIGN) LANE_VIEWS=$(LANE_BUILD)
 LANE_VIEWS := $(LANE_BUILD)/acq_lane.lef $(LANE_BUILD)/acq_lane_slow.lib $(LANE_BUILD)/acq_lane_typ.lib $(LANE_BUILD)/acq_lane_fast.lib
 
-# The clock tree starts from the placed netlist, or from the stitched one
-# once scan is in the flow (CTS_FROM := scan).
-CTS_FROM := place
+# The clock tree starts from the netlist with its scan chains stitched
+CTS_FROM := scan
 -include flow/scan.mk
 
 .PHONY: flow flow-ci lane-synth lane-floorplan lane-pdn lane-place lane-views \

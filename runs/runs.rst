@@ -109,5 +109,15 @@ One row a run that decided something. Setup and hold are the worst slack at the 
      - 0
      - 598,672, 60%
      - First route of both levels (score rings packed)
+   * - scan-lane
+     - the commit that adds it
+     - ``acq_lane``
+     - GDS and sign-off run (SIGNOFF PASS)
+     - +0.182 / 0 (flow, extracted); +0.516 sign-off
+     - +0.366 / +0.112 (flow); +0.120 sign-off
+     - 0
+     - 0
+     - 598,601, 60%
+     - Scan chains stitched before the clock tree
 
 n.r. means not recorded. The hold misses before the clock tree are all SRAM inputs fed straight from the wrapper's pin registers, as the specification expects (about 0.65 ns of delay a pin is still to be added).

@@ -4,17 +4,17 @@ Dacnis-ACQ is the DVB-S2X very-low-SNR header acquisition and carrier logger of 
 
 ![Routed top level on its L outline, four lanes and the corner with the top's SRAMs](doc/images/dacnis_acq_routed.png)
 
-**Status: not signed off.** Both levels are routed to GDS. The lane routes clean and meets timing, and its sign-off run at commit `12cdf54` ends SIGNOFF OPEN: 27 checks pass and two stay open, both because the scan chains are not yet stitched in the committed flow. The top (run at `2d490e9`) misses setup by 2.2 ns and the slew limit on detoured nets. Every miss stands in `signoff/pending` with its figure. Figures below name their run in `runs/runs.rst` (`ci-6d2f63f`, `route-2d490e9`, `route-12cdf54`); the lane's sign-off figures are recorded in `runs/signoff.csv`.
+**Status: lane signed off, top not signed off.** Both levels are routed to GDS. The lane, with its scan chains stitched before the clock tree, ends its sign-off run SIGNOFF PASS with all 29 checks passing (run `scan-lane`). The top (run at `2d490e9`) misses setup by 2.2 ns and the slew limit on detoured nets. Every miss stands in `signoff/pending` with its figure. Figures below name their run in `runs/runs.rst` (`ci-6d2f63f`, `route-2d490e9`, `scan-lane`); the lane's sign-off figures are recorded in `runs/signoff.csv`.
 
 ## Targets
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, lane | 8.695 ns, setup and hold at slow 1.08 V 125 C with 5% OCV, hold also fast | setup +0.807 ns, hold +0.120 ns over both modes and three corners, extracted | lane sign-off run, route-12cdf54 |
+| Core clock, lane | 8.695 ns, setup and hold at slow 1.08 V 125 C with 5% OCV, hold also fast | setup +0.516 ns, hold +0.120 ns over both modes and three corners, extracted | lane sign-off run, scan-lane |
 | Core clock, top | the same | setup -2.232 ns at slow (16 endpoints), hold +0.034 ns | top sign-off run, listed in `signoff/pending` |
-| Signed off | SIGNOFF PASS at both levels | lane SIGNOFF OPEN, 27 checks pass, structure and constrained open (scan); top not passing | `signoff/pending` |
+| Signed off | SIGNOFF PASS at both levels | lane SIGNOFF PASS, 29 checks; top not passing | `signoff/pending` |
 | DRC, LVS, antennas | clean | lane: DRC 0, LVS clean, antennas clean; top: router 0, antennas clean, deck DRC not run | sign-off runs |
-| Static IR drop | 1.2% lane, 1.8% top | lane 0.114%, top 0.233% with the lanes' power | sign-off runs |
+| Static IR drop | 1.2% lane, 1.8% top | lane 0.110% (scan-lane), top 0.233% with the lanes' power (route-2d490e9) | sign-off runs |
 | Lane start utilization | 54% | 53.99% at floorplan (lane 1,002.24 x 1,016.82 um) | channel-widths |
 | Channels between lanes | at most 40 um | 37.80 um (spine 120 um) | channel-widths |
 | Pin to capture SRAM write | at most 5 cycles, equal in all lanes | 5 clocked elements for every data, valid and start bit in all four lanes | stage-count |
@@ -22,18 +22,17 @@ Dacnis-ACQ is the DVB-S2X very-low-SNR header acquisition and carrier logger of 
 | Estimation | about 20,000 cycles, 22,000 in the specification | 20,023 cycles | lane bench |
 | Lane size | about 17,000 cells | 18,923 cells at 8 datapaths (22,574 at 16) | lane sign-off run |
 | Top logic | about 12,000 cells | 8,003 cells | trial-8 |
-| Power | | lane 26.8 mW on the bench workload, top 128 mW with four lanes | sign-off runs |
+| Power | | lane 22.5 mW on the bench workload (scan-lane), top 128 mW with four lanes (route-2d490e9) | sign-off runs |
 | Lane bench | mutants 26/30 and 14/20, coverage 90% | 29/30 and 20/20 (seed 1), 27/30 and 19/20 (seed 2), 100% lines and branches, gate-level runs pass | lane sign-off run |
 | Top bench | the same bars | 27/30 and 17/20, 99.8% lines and 99.5% branches | CI, bench runs |
 | No unknown control output after reset | four-state simulation | clean at both levels | four-state |
-| Scan | every chain shifts | 25 chains flushed in a scratch build (622 to 627 flops a lane chain, 446 and 87 at the top) | scan-shift, not yet in the committed flow |
+| Scan | every chain shifts | lane: 4 chains of 629 and 630 flops with 5 lockup latches, stitched in the flow and flushed on the routed netlist; top: 21 chains flushed in a scratch build | scan-shift, scan-lane |
 | MODCOD at -10 dB Es/N0 | error rate near 1e-4 in the plan | 2.4% over 400 model windows, 3.6% over 120 | model study, listed in `signoff/pending` |
 | Flat timing | both levels, four instances, extracted | script written, run on placed stand-ins only | flat-timing |
 
 ## Open
 
 - Top setup (-2.232 ns) and electrical misses: keep the statistics and scheduler logic in the hub channel and repair after detailed route.
-- Scan stitching before the clock tree in the committed flow (`CTS_FROM := scan`), with the lanes' scan ports wired to the top pins.
 - Flat timing on the routed netlists and SPEF, the top's DRC deck, and the top's record row.
 - MODCOD error rate at -10 dB is 2.4% to 3.6%, against the plan's 1e-4.
 - Survivors that the bench engineers judge to change no output (the estimator's clock-gate enable, idle score-map reads, a data register read only with its valid) are unproved.
