@@ -80,6 +80,11 @@ The SPEF files are read before the SDC so that the clock arrivals the SDC uses f
 
 The check fails on a negative worst setup or hold slack for the chip, on a negative slack among the paths through any lane's pins, on an unannotated driver that has a load, and on any partly annotated driver. It prints the worst path of each kind for the chip and for each lane, and writes the full reports to ``build/checks/flat_timing``. Four SPEF warnings per session, one for each lane's ``sym_ready``, are expected, since that output is open at the top.
 
+Symbol-port pin order
+---------------------
+
+``scripts/pin_order.tcl`` writes the symbol-port pin order for the channelizer's team (``doc/symbol_pins.rst``) from the placed top: every ``sym`` port from the notch's inner corner outward on each edge, with its layer and offset. It fails when the outline has no inner corner, when a symbol port has no pin or lies off the notch's edges, or when a stream sits on the wrong edge. ``make pin-order`` writes the document, ``make pin-order-check`` (in CI) fails when the committed document differs from what the placed top gives, and ``make pin-order-case`` passes only when the script refuses the lane's database, which has no notch.
+
 Running the checks
 ------------------
 

@@ -148,7 +148,7 @@ Every lane port is timed against the lane's own mean clock arrival, with ``sg13g
 
 The symbol stream takes two register stages in the top, one at the top's pins and one beside each lane's pins, so the far lanes' long hop lies between two top registers and the lane only sees the short one. From the register beside the pins the outside delay is 1.05 x (0.41 + 0.1 x 1.25 + 0.3) = 0.9 ns, and into it 1.05 x (0.1 x 1.25 + 0.39 + 0.3) = 0.9 ns, so 2.0 ns leaves a margin of 1.1 ns and the lane has most of the period for its input register.
 
-The hub routes are measured on the top floorplan from the east end of the hub channel, between ``u_stats`` and ``u_ctx``, to each lane's pin groups. The near lanes' groups lie 130 to 800 um away and the far lanes' 1,110 to 1,910 um, the longest being lane 1's configuration group. For that route the outside delay is 1.05 x (0.41 + 1.9 x 1.25 + 0.3) = 3.2 ns on an input, and 1.05 x (1.9 x 1.25 + 0.39 + 0.3) = 3.2 ns on an output, so 4.0 ns leaves 0.7 ns of margin at the top and 8.695 - 0.25 - 4.0 = 4.4 ns inside the lane. At placement the lane's longest hub paths take 3.3 ns (from ``cfg_addr`` to the read data register) and 3.7 ns (to ``rpt_data``), each with 0.7 ns to spare.
+The hub routes are measured on the top floorplan from the east end of the hub channel, below ``u_ctx``, to each lane's pin groups. The near lanes' groups lie 130 to 800 um away and the far lanes' 1,110 to 1,910 um, the longest being lane 1's configuration group. For that route the outside delay is 1.05 x (0.41 + 1.9 x 1.25 + 0.3) = 3.2 ns on an input, and 1.05 x (1.9 x 1.25 + 0.39 + 0.3) = 3.2 ns on an output, so 4.0 ns leaves 0.7 ns of margin at the top and 8.695 - 0.25 - 4.0 = 4.4 ns inside the lane. At placement the lane's longest hub paths take 3.3 ns (from ``cfg_addr`` to the read data register) and 3.7 ns (to ``rpt_data``), each with 0.7 ns to spare.
 
 The reset reaches all 2,518 flops of the lane through the lane's own buffer tree, which takes about 3 ns at placement. Its outside delay is 1.05 x (0.41 + 1.6 x 1.25 + 0.3) = 2.9 ns, so it gets 3.5 ns and the lane keeps 4.9 ns for its tree and the recovery check.
 
@@ -210,7 +210,7 @@ The lane routes signals on Metal2 to Metal5. Its grid has Metal1 rails, TopMetal
 Top floorplan
 -------------
 
-Every top figure follows from the lane's outline (W = 1,000.32 um, H = 1,016.82 um), a spine S = 120 um wide and a gap G = 37.8 um (ten rows) between lanes. The outline is an L, and the channelizer's notch lies outside it.
+Every top figure follows from the lane's outline (W = 1,002.24 um, H = 1,016.82 um), a spine S = 120 um wide and a gap G = 37.8 um (ten rows) between lanes. The outline is an L, and the channelizer's notch lies outside it.
 
 .. list-table::
    :header-rows: 1
@@ -219,30 +219,30 @@ Every top figure follows from the lane's outline (W = 1,000.32 um, H = 1,016.82 
      - x (um)
      - y (um)
    * - corner
-     - 0 to W = 1,000.32
+     - 0 to W = 1,002.24
      - 0 to 2H + 2G = 2,109.24
    * - lane 0 (R180)
-     - 0 to 1,000.32
+     - 0 to 1,002.24
      - 2,109.24 to 3,126.06
    * - lane 1 (R180)
-     - 0 to 1,000.32
+     - 0 to 1,002.24
      - 3,163.86 to 4,180.68
    * - spine
-     - 1,000.32 to 1,120.32
+     - 1,002.24 to 1,122.24
      - 0 to 4,180.68
    * - lane 2 (R0)
-     - 1,120.32 to 2,120.64
+     - 1,122.24 to 2,124.48
      - 0 to 1,016.82
    * - lane 3 (R0)
-     - 1,120.32 to 2,120.64
+     - 1,122.24 to 2,124.48
      - 1,054.62 to 2,071.44
    * - notch, outside the outline
-     - 1,120.32 to 2,120.64
+     - 1,122.24 to 2,124.48
      - 2,109.24 to 4,180.68
 
-The bounding rectangle is 2W + S = 2,120.64 um by 4H + 3G = 4,180.68 um, and the notch takes 23.4% of it. The gaps between lanes 0 and 1 and between lanes 2 and 3, and the strip above lane 3, are each 37.8 um, within the 40 um limit. Every lane origin lies on the 3.78 um row and 0.48 um site grid. In R180 a lane's pins face east onto the spine with its symbol group at the south end, and in R0 they face west with the symbol group at the north end, so both near lanes have their symbol pins next to the notch's inner corner.
+The bounding rectangle is 2W + S = 2,124.48 um by 4H + 3G = 4,180.68 um, and the notch takes 23.4% of it, which leaves the L 6,805,691 um2. The gaps between lanes 0 and 1 and between lanes 2 and 3, and the strip above lane 3, are each 37.8 um, within the 40 um limit. Every lane origin lies on the 3.78 um row and 0.48 um site grid. In R180 a lane's pins face east onto the spine with its symbol group at the south end, and in R0 they face west with the symbol group at the north end, so both near lanes have their symbol pins next to the notch's inner corner.
 
-``u_ctx`` (R0) and ``u_stats`` (MX) sit at the east side of the corner, one above the other, with their pin edges facing across a 150 um hub channel. ``u_ctx`` is 10 um below the corner's top edge. ``u_log`` (MX) sits 60 um above the bottom edge with its pins up, which leaves a channel for the bottom pins.
+``u_ctx`` and ``u_stats`` sit at the east side of the corner, one above the other, both in R0 with their pins down. ``u_ctx`` is 10 um below the corner's top edge, and a 220 um hub channel below its pins holds its wrapper, whose logic a placement region keeps there, and the scheduler. ``u_stats``'s pins face the middle of the corner, where its update logic, the report arbiter and the register file sit. ``u_log`` (MX) sits 60 um above the bottom edge with its pins up, which leaves a channel for the bottom pins.
 
 Streams 0 and 1 enter on the notch's vertical edge on Metal3, starting just above its inner corner, and streams 2 and 3 on its horizontal edge on Metal2, starting just east of the corner. Each stream is one block of 26 pins in the order valid, ready, start, tag, data. Clocks, resets, APB, log and scan pins sit on the bottom edge under the corner on Metal2, 4.32 um (nine tracks) apart, in the groups scan, APB, core clock and reset, and log. The 196 pins and the gaps between their groups take 933 um of the corner's width.
 
@@ -283,11 +283,13 @@ At the top the lanes and the SRAMs would share one macro tree, and the lanes bri
 Routing
 -------
 
-The lane routes on Metal2 to Metal5 and the top on Metal2 to TopMetal1. Global routing leaves out 65% of Metal2, 50% of Metal3 and 15% of each layer above, which keeps Metal2 free for pin access. Slew, setup and hold are repaired once more on the global routes, because their wires show the detours around the macros and load the long chains of small gates more than the placement estimate does. Without that repair the lane read 0.8 ns worse at global route than after the clock tree, and at the top a net that ran around ``u_stats`` reached a slew of 5.6 ns. After it, the lane's extracted setup slack comes out 0.15 ns better than at global route.
+The lane routes on Metal2 to Metal5 and the top on Metal2 to TopMetal1. In the lane, global routing leaves out 65% of Metal2, 50% of Metal3 and 15% of each layer above, which keeps Metal2 free for pin access among the dense cells. The top's cells are sparse, and it leaves out 45% of Metal2 and 35% of Metal3: at the lane's figures the spine at the notch's inner corner kept 10 overflows after ten rounds. Slew, setup and hold are repaired once more on the global routes, because their wires show the detours around the macros and load the long chains of small gates more than the placement estimate does. Without that repair the lane read 0.8 ns worse at global route than after the clock tree, and at the top a net that ran around ``u_stats`` reached a slew of 5.6 ns. After it, the lane's extracted setup slack comes out 0.15 ns better than at global route.
 
 Antenna violations on the global routes get ``sg13g2_antennanp`` diodes, in up to five rounds with a 30% margin on the ratio, and any left after detailed routing get up to two more rounds. The lane's abstract has no antenna figures, so the top's checker can't see a long top net that ends on a gate inside a lane, nor a top gate that a long lane net reaches. The top therefore places a diode beside every lane input pin and beside every top gate that a lane output drives, before global routing.
 
 The empty sites are filled with ``sg13g2_fill_1`` to ``sg13g2_fill_8`` before detailed routing. Decap cells stay out, because they break the Metal1 spacing rule M1.b.
+
+The ECO stage (``flow/eco.tcl``) then extracts the routed layout in a session of its own and times it at the slow and fast corners. If setup, hold, slew or capacitance miss anywhere, it repairs them with both corners loaded, legalizes only the new and resized cells, routes every signal net again with the same settings and antenna repair, and checks once more, for at most two rounds. A level that is clean passes through unchanged. Global routing does not see every detour that detailed routing takes, and at the top the extracted layout showed setup, hold and electrical misses that the global routes had not.
 
 The final stage writes the database, the DEF, a netlist without the fill cells and one SPEF for each corner. The kit's extraction rules are nominal only, so the capacitance is scaled by 1.12 at the slow corner and 0.88 at the fast one, which is the spread of its other rule sets. KLayout streams the GDS from the DEF and merges the kit's cells, the SRAMs and, at the top, the lane's own GDS by reference to their files.
 

@@ -70,7 +70,7 @@ The plan was reviewed against the requirements alone, by working concrete cases 
    * - R12
      - The 512x64 macros have all pins on one long edge, so ``u_ctx`` and ``u_stats`` cannot both face an east-side hub.
      - minor
-     - Stacked in R0 and MX, pin edges facing a horizontal channel near the top of the corner.
+     - Stacked at the east side of the corner, both in R0 with their pins down: ``u_ctx`` onto the hub channel with the scheduler, ``u_stats`` onto the middle of the corner with the statistics unit and the report arbiter. Facing each other across the channel put the statistics update on both sides of ``u_stats`` (run record: hub placement).
      - Top floorplan and its global route
    * - R13
      - The statistics macro cannot hold a 128-bin histogram for each carrier.

@@ -221,7 +221,7 @@ Floorplan
 
 The lane is sized from its first synthesis at a start utilization of 54%. Its height is a whole number of 3.78 um rows and its width a whole number of 0.48 um sites. All its pins are on its west edge in R0, with the symbol group at the north end. The capture buffers sit along the north edge with their pins facing south, next to the ingress at the north-west corner, and the score map sits on the south edge in MX with its pins facing north, beside the peak picker and estimator. The datapath array fills the middle, with the reference generator on its west side. Lanes route signals on Metal1 to Metal5 and carry their grid on Metal5 and TopMetal1.
 
-The top is an L of two columns. The left column holds the corner, with the top's logic and SRAMs, two lanes tall, and lanes 0 and 1 stacked above it in R180. A vertical channel, the spine, about 120 um wide, runs east of the left column over the full height. The right column holds lanes 2 and 3 in R0, stacked beside the corner. The channelizer's notch is above lane 3 and east of the spine. The symbol pins sit on the notch's two inner edges next to its inner corner, streams 0 and 1 on the vertical edge and streams 2 and 3 on the horizontal one. Gaps between lanes are at most 40 um, and no top-level signal crosses a lane. ``u_ctx`` and ``u_stats`` face each other across a horizontal channel near the top of the corner, which holds the scheduler, the statistics and the report arbiter, and ``u_log`` sits low near the APB and log pins on the bottom edge. The top routes signals up to TopMetal1, and TopMetal2 carries its power. The static IR-drop limit of 3% is shared as 1.2% inside a lane and 1.8% at the top.
+The top is an L of two columns. The left column holds the corner, with the top's logic and SRAMs, two lanes tall, and lanes 0 and 1 stacked above it in R180. A vertical channel, the spine, about 120 um wide, runs east of the left column over the full height. The right column holds lanes 2 and 3 in R0, stacked beside the corner. The channelizer's notch is above lane 3 and east of the spine. The symbol pins sit on the notch's two inner edges next to its inner corner, streams 0 and 1 on the vertical edge and streams 2 and 3 on the horizontal one. Gaps between lanes are at most 40 um, and no top-level signal crosses a lane. ``u_ctx`` sits at the top of the corner with its pins down onto a horizontal channel, the hub, which holds its wrapper and the scheduler. ``u_stats`` sits below that channel, also with its pins down, onto the open middle of the corner where the statistics unit meets the report arbiter, the register file and the log. ``u_log`` sits low near the APB and log pins on the bottom edge with its pins up. Facing ``u_stats`` up into the hub put the statistics update logic on both sides of the macro (run record: hub placement). The top routes signals up to TopMetal1, and TopMetal2 carries its power. The static IR-drop limit of 3% is shared as 1.2% inside a lane and 1.8% at the top.
 
 The derivation of the port budgets and the floorplan figures are in the constraints document (Dacnis-ACQ constraints and floorplan).
 

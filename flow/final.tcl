@@ -1,6 +1,6 @@
 # Final stage, with the routed layout's files and timing on extracted parasitics
 source flow/open.tcl
-read_db $build/6_route.odb
+read_db $build/6_eco.odb
 set ::clock_tree_built 1
 
 # checks

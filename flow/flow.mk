@@ -40,7 +40,7 @@ SESSION_SCRIPTS := flow/open.tcl flow/rc.tcl
 # The top takes the routed lane's views whenever the full flow is built,
 # and the placed lane's otherwise, which keeps CI's early runs short. The
 # source is part of each view's stamp, so a switch writes them again.
-FULL_GOALS := all flow signoff top-cts top-grt top-route top-final top-gds
+FULL_GOALS := all flow signoff handoff pictures scan-shift-final top-cts top-grt top-route top-eco top-final top-gds
 LANE_VIEW_SOURCE ?= $(if $(filter $(FULL_GOALS),$(or $(MAKECMDGOALS),all)),6_final,4_place)
 LANE_VIEW_STAGE := $(if $(filter 6_final,$(LANE_VIEW_SOURCE)),lane-final,lane-place)
 
@@ -53,8 +53,8 @@ CTS_FROM := scan
 -include flow/scan.mk
 
 .PHONY: flow flow-ci lane-synth lane-floorplan lane-pdn lane-place lane-views \
-  lane-cts lane-grt lane-route lane-final lane-gds \
-  top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-final top-gds \
+  lane-cts lane-grt lane-route lane-eco lane-final lane-gds \
+  top-synth top-floorplan top-pdn top-place top-cts top-grt top-route top-eco top-final top-gds \
   check-floorplan check-floorplan-top check-floorplan-case
 
 flow: lane-gds top-gds check-floorplan check-floorplan-top
@@ -105,9 +105,15 @@ lane-route: lane-grt
 	  --outputs $(LANE_BUILD)/6_route.odb \
 	  -- $(LANE_ENV) $(OPENROAD) -no_init -exit flow/route.tcl
 
-lane-final: lane-route
+lane-eco: lane-route
+	$(FLOW_STAMP) $(LANE_BUILD)/6_eco \
+	  --inputs $(LANE_BUILD)/6_route.odb flow/eco.tcl flow/extract.tcl constraints/acq_lane.sdc /opt/signoff/sdc.tcl flow/acq_lane/settings.tcl $(SESSION_SCRIPTS) $(LANE_KIT) \
+	  --outputs $(LANE_BUILD)/6_eco.odb \
+	  -- $(LANE_ENV) $(OPENROAD) -no_init -exit flow/eco.tcl
+
+lane-final: lane-eco
 	$(FLOW_STAMP) $(LANE_BUILD)/6_final \
-	  --inputs $(LANE_BUILD)/6_route.odb flow/final.tcl constraints/acq_lane.sdc /opt/signoff/sdc.tcl flow/acq_lane/settings.tcl $(SESSION_SCRIPTS) $(LANE_KIT) \
+	  --inputs $(LANE_BUILD)/6_eco.odb flow/final.tcl constraints/acq_lane.sdc /opt/signoff/sdc.tcl flow/acq_lane/settings.tcl $(SESSION_SCRIPTS) $(LANE_KIT) \
 	  --outputs $(LANE_BUILD)/6_final.odb $(LANE_BUILD)/6_final.def $(LANE_BUILD)/6_final.v $(foreach corner,slow typ fast,$(LANE_BUILD)/6_final_$(corner).spef) \
 	  -- $(LANE_ENV) $(OPENROAD) -no_init -exit flow/final.tcl
 
@@ -149,7 +155,7 @@ top-pdn: top-floorplan
 
 top-place: top-pdn
 	$(FLOW_STAMP) $(TOP_BUILD)/4_place \
-	  --inputs $(TOP_BUILD)/3_pdn.odb $(LANE_VIEWS) flow/place.tcl constraints/dacnis_acq.sdc /opt/signoff/sdc.tcl flow/dacnis_acq/settings.tcl $(SESSION_SCRIPTS) $(TOP_KIT) \
+	  --inputs $(TOP_BUILD)/3_pdn.odb $(LANE_VIEWS) flow/place.tcl flow/dacnis_acq/regions.tcl constraints/dacnis_acq.sdc /opt/signoff/sdc.tcl flow/dacnis_acq/settings.tcl $(SESSION_SCRIPTS) $(TOP_KIT) \
 	  --outputs $(TOP_BUILD)/4_place.odb \
 	  -- $(TOP_ENV) $(OPENROAD) -no_init -exit flow/place.tcl
 
@@ -171,9 +177,15 @@ top-route: top-grt
 	  --outputs $(TOP_BUILD)/6_route.odb \
 	  -- $(TOP_ENV) $(OPENROAD) -no_init -exit flow/route.tcl
 
-top-final: top-route
+top-eco: top-route
+	$(FLOW_STAMP) $(TOP_BUILD)/6_eco \
+	  --inputs $(TOP_BUILD)/6_route.odb flow/eco.tcl flow/extract.tcl constraints/dacnis_acq.sdc /opt/signoff/sdc.tcl flow/dacnis_acq/settings.tcl $(SESSION_SCRIPTS) $(LANE_VIEWS) $(TOP_KIT) \
+	  --outputs $(TOP_BUILD)/6_eco.odb \
+	  -- $(TOP_ENV) $(OPENROAD) -no_init -exit flow/eco.tcl
+
+top-final: top-eco
 	$(FLOW_STAMP) $(TOP_BUILD)/6_final \
-	  --inputs $(TOP_BUILD)/6_route.odb $(LANE_VIEWS) flow/final.tcl constraints/dacnis_acq.sdc /opt/signoff/sdc.tcl flow/dacnis_acq/settings.tcl $(SESSION_SCRIPTS) $(TOP_KIT) \
+	  --inputs $(TOP_BUILD)/6_eco.odb $(LANE_VIEWS) flow/final.tcl constraints/dacnis_acq.sdc /opt/signoff/sdc.tcl flow/dacnis_acq/settings.tcl $(SESSION_SCRIPTS) $(TOP_KIT) \
 	  --outputs $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(foreach corner,slow typ fast,$(TOP_BUILD)/6_final_$(corner).spef) \
 	  -- $(TOP_ENV) $(OPENROAD) -no_init -exit flow/final.tcl
 

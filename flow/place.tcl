@@ -36,14 +36,41 @@ foreach term [[ord::get_db_block] getBTerms] {
   buffer_input $term
 }
 
+# a level's placement regions, where it has any
+if {[file exists flow/$level/regions.tcl]} { source flow/$level/regions.tcl }
+
 set placement_options [list -timing_driven -density $place_density]
 if {$routability_driven} { lappend placement_options -routability_driven }
 global_placement {*}$placement_options
+if {[llength [info procs place_regions]]} {
+  if {[place_regions]} { global_placement {*}$placement_options -incremental }
+  release_regions
+  # The cells moved into a region overlap; repair must see them legalized.
+  detailed_placement
+}
 
 # Synthesis maps every constant to one tie cell, whose net then reaches
 # every flop without a reset. Each load gets a tie cell of its own.
 repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
+
+# A tie cell that drives a block's pin starts at the block's origin; it
+# belongs next to the pin.
+set core [[ord::get_db_block] getCoreArea]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {![[[$load getInst] getMaster] isBlock]} continue
+      set box [$load getBBox]
+      set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+      set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+      $inst setLocation $x $y
+      break
+    }
+  }
+}
 estimate_parasitics -placement
 repair_design
 

@@ -7,7 +7,7 @@ LANE_MODELS := $(KIT_MODELS) $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32
 TOP_MODELS := $(LANE_MODELS) $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
 SCAN_CASES := wrong_length broken_chain
 
-.PHONY: lane-scan top-scan scan-shift-lane scan-shift-top scan-shift-cases
+.PHONY: lane-scan top-scan scan-shift-lane scan-shift-top scan-shift-final scan-shift-cases
 
 lane-scan: lane-place
 	$(FLOW_STAMP) $(LANE_BUILD)/4_scan \
@@ -21,23 +21,28 @@ top-scan: top-place
 	  --outputs $(TOP_BUILD)/4_scan.odb $(TOP_BUILD)/4_scan.v $(TOP_BUILD)/4_scan.chains \
 	  -- $(TOP_ENV) $(OPENROAD) -no_init -exit flow/scan.tcl
 
-# shift simulation; the top's runs through the lanes' own chains
+# Shift simulation; the top's runs through the lanes' own chains. The
+# scan-shift-* targets take the stitched netlists, as CI does, and
+# scan-shift-final the routed ones, whose clock tree, repair and hold
+# buffers sit on the same chains.
+define scan_shift_run
+	$(FLOW_STAMP) $(1)/scan_shift_$(2) \
+	  --inputs $(1)/$(2).v $(1)/4_scan.chains scripts/scan_shift.py $(3) $(4) \
+	  --outputs $(1)/reports/scan_shift_$(2).txt \
+	  -- $(SCAN_SHIFT) --netlist $(1)/$(2).v --chains $(1)/4_scan.chains $(5) \
+	    --work $(1)/scan_shift_$(2) --report $(1)/reports/scan_shift_$(2).txt
+	cat $(1)/reports/scan_shift_$(2).txt
+endef
+
 scan-shift-lane: lane-scan
-	$(FLOW_STAMP) $(LANE_BUILD)/scan_shift \
-	  --inputs $(LANE_BUILD)/4_scan.v $(LANE_BUILD)/4_scan.chains scripts/scan_shift.py $(LANE_MODELS) \
-	  --outputs $(LANE_BUILD)/reports/scan_shift.txt \
-	  -- $(SCAN_SHIFT) --netlist $(LANE_BUILD)/4_scan.v --chains $(LANE_BUILD)/4_scan.chains \
-	    --work $(LANE_BUILD)/scan_shift --report $(LANE_BUILD)/reports/scan_shift.txt
-	cat $(LANE_BUILD)/reports/scan_shift.txt
+	$(call scan_shift_run,$(LANE_BUILD),4_scan,$(LANE_MODELS))
 
 scan-shift-top: top-scan lane-scan
-	$(FLOW_STAMP) $(TOP_BUILD)/scan_shift \
-	  --inputs $(TOP_BUILD)/4_scan.v $(TOP_BUILD)/4_scan.chains $(LANE_BUILD)/4_scan.v $(LANE_BUILD)/4_scan.chains scripts/scan_shift.py $(TOP_MODELS) \
-	  --outputs $(TOP_BUILD)/reports/scan_shift.txt \
-	  -- $(SCAN_SHIFT) --netlist $(TOP_BUILD)/4_scan.v --chains $(TOP_BUILD)/4_scan.chains \
-	    --partition $(LANE_BUILD)/4_scan.v:$(LANE_BUILD)/4_scan.chains \
-	    --work $(TOP_BUILD)/scan_shift --report $(TOP_BUILD)/reports/scan_shift.txt
-	cat $(TOP_BUILD)/reports/scan_shift.txt
+	$(call scan_shift_run,$(TOP_BUILD),4_scan,$(TOP_MODELS),$(LANE_BUILD)/4_scan.v $(LANE_BUILD)/4_scan.chains,--partition $(LANE_BUILD)/4_scan.v:$(LANE_BUILD)/4_scan.chains)
+
+scan-shift-final: lane-final top-final
+	$(call scan_shift_run,$(LANE_BUILD),6_final,$(LANE_MODELS))
+	$(call scan_shift_run,$(TOP_BUILD),6_final,$(TOP_MODELS),$(LANE_BUILD)/6_final.v $(LANE_BUILD)/4_scan.chains,--partition $(LANE_BUILD)/6_final.v:$(LANE_BUILD)/4_scan.chains)
 
 # Each case must be rejected by the comparison on the chain that it
 # changes; a crash or any other fault fails the target.

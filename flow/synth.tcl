@@ -35,6 +35,11 @@ setattr -unset init
 
 hierarchy -check -top $top
 synth -top $top -run :fine
+# A level may map its adders' carry logic as a parallel prefix of its
+# choice (adder_choice in its settings) in place of the default Brent-Kung.
+if {[info exists adder_choice]} {
+  techmap -map +/techmap.v -map +/choices/$adder_choice.v
+}
 synth -top $top -run fine:check
 
 # Name every flop after the register it holds, so that equivalence and the

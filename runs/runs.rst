@@ -110,7 +110,7 @@ One row a run that decided something. Setup and hold are the worst slack at the 
      - 598,672, 60%
      - First route of both levels (score rings packed)
    * - scan-lane
-     - the commit that adds it
+     - 0dc337e
      - ``acq_lane``
      - GDS and sign-off run (SIGNOFF PASS)
      - +0.182 / 0 (flow, extracted); +0.516 sign-off

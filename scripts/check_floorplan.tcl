@@ -25,6 +25,10 @@ if {$level eq "acq_lane"} {
   set target_supply_layer TopMetal2
   set target_grid {Metal1 Metal5 TopMetal1 TopMetal2}
   set scan_width 21
+  # four chains on clk and one on pclk, and each lane's four through the top
+  set target_chains {clk 4 pclk 1}
+  set target_partitions {u_lane0 u_lane1 u_lane2 u_lane3}
+  set target_partition_chains 4
 }
 
 set failures 0
@@ -74,6 +78,23 @@ set macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $i
 # settings
 expect {[lindex [split $signal_layers -] end] eq $target_signal_layer} "signal routing ends on $target_signal_layer ($signal_layers)"
 expect {$supply_pin_layer eq $target_supply_layer} "supply pins on $target_supply_layer"
+
+if {$level ne "acq_lane"} {
+  set chain_counts [dict create]
+  set bits {}
+  foreach {clock clock_bits} $scan_chains {
+    dict set chain_counts $clock [llength $clock_bits]
+    lappend bits {*}$clock_bits
+  }
+  expect {$chain_counts eq $target_chains} "scan chains by clock [list $chain_counts] are $target_chains"
+  expect {[lsort [dict keys $scan_partitions]] eq $target_partitions} "scan partitions are $target_partitions"
+  foreach {instance first} $scan_partitions {
+    for {set bit 0} {$bit < $target_partition_chains} {incr bit} { lappend bits [expr {$first + $bit}] }
+  }
+  set all_bits {}
+  for {set bit 0} {$bit < $scan_width} {incr bit} { lappend all_bits $bit }
+  expect {[lsort -integer $bits] eq $all_bits} "scan plan uses each of the $scan_width scan bits once"
+}
 
 if {$level eq "acq_lane"} {
   expect {$utilization == $target_utilization} "start utilization setting $utilization is the target $target_utilization"
@@ -207,7 +228,7 @@ if {$level eq "acq_lane"} {
     expect {[$box0 yMin] == $notch_y && [$box2 xMin] == $notch_x && [$box0 xMin] == [$die xMin]} "lanes 0 and 2 on the notch's lines"
   }
 
-  # SRAMs: u_ctx over u_stats with the pin edges facing, u_log low with its pins up
+  # SRAMs: u_ctx over u_stats, both in R0 with their pins down, u_log low with its pins up
   foreach inst $macros {
     if {[[$inst getMaster] getName] ne $memory} continue
     dict set memories [lindex [split [$inst getName] .] end-1] $inst
@@ -216,8 +237,8 @@ if {$level eq "acq_lane"} {
     set ctx [dict get $memories u_ctx]
     set stats [dict get $memories u_stats]
     set log [dict get $memories u_log]
-    expect {[$ctx getOrient] eq "R0" && [$stats getOrient] eq "MX" && [[$ctx getBBox] yMin] > [[$stats getBBox] yMax]} \
-      "u_ctx in R0 above u_stats in MX, pin edges facing"
+    expect {[$ctx getOrient] eq "R0" && [$stats getOrient] eq "R0" && [[$ctx getBBox] yMin] > [[$stats getBBox] yMax]} \
+      "u_ctx in R0 above u_stats in R0, pins down"
     expect {[$log getOrient] eq "MX" && [[$log getBBox] yMax] < [[$stats getBBox] yMin]} "u_log in MX below them, pins up"
   } else {
     expect 0 "u_ctx, u_stats and u_log found ([dict keys $memories])"

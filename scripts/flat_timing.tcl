@@ -31,10 +31,25 @@ proc parasitics_of {build corner} {
 }
 
 set kit [need $::env(PDK_ROOT)/ihp-sg13g2/libs.ref]
-set top_netlist [need $top_build/6_final.v]
-set lane_netlist [need $lane_build/6_final.v]
-set top_spef [parasitics_of $top_build $corner]
-set lane_spef [parasitics_of $lane_build $corner]
+# By default the netlists and parasitics are the sign-off runs' own
+# (SIGNOFF_OUT/LEVEL/layout/final.v and parasitics/CORNER.spef), so that flat
+# timing and each level's sign-off see the same extraction; FLAT_SOURCE=flow
+# takes the flow's final netlists and its scaled SPEF files instead.
+set flat_source [env_or FLAT_SOURCE signoff]
+set signoff_out [env_or SIGNOFF_OUT build/signoff]
+if {$flat_source eq "signoff"} {
+  set top_netlist [need $signoff_out/dacnis_acq/layout/final.v]
+  set lane_netlist [need $signoff_out/acq_lane/layout/final.v]
+  set top_spef [need $signoff_out/dacnis_acq/parasitics/[dict get $corner_files $corner].spef]
+  set lane_spef [need $signoff_out/acq_lane/parasitics/[dict get $corner_files $corner].spef]
+} elseif {$flat_source eq "flow"} {
+  set top_netlist [need $top_build/6_final.v]
+  set lane_netlist [need $lane_build/6_final.v]
+  set top_spef [parasitics_of $top_build $corner]
+  set lane_spef [parasitics_of $lane_build $corner]
+} else {
+  error "FLAT_SOURCE must be signoff or flow, not $flat_source"
+}
 file mkdir $reports
 
 # libraries, without the lane's abstract

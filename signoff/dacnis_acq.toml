@@ -13,7 +13,7 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
-# The lane partition, by the views its own flow writes from the placed lane
+# The lane partition, by the views its own flow writes from the routed lane
 [[macro]]
 name = "acq_lane"
 lef = "build/acq_lane/acq_lane.lef"
@@ -36,12 +36,13 @@ reason = "scan flops replace plain ones before the power grid and the chains are
 
 # The chip's grid meets the top's TopMetal2 straps where they end on the
 # outline, so the top is fed at those ends and not along its whole strap
-# pins. flow/power_sources.tcl lists them from the power grid stage.
+# pins. make power-sources writes them here from the power grid stage
+# (flow/power_sources.tcl and scripts/power_sources.py).
 [power]
 # each lane's power at the lane's own workload, from its sign-off run
-macro_mw.acq_lane = 26.7
-sources.VDD = [["TopMetal2", 2118.14, 57.80], ["TopMetal2", 2.50, 57.80], ["TopMetal2", 2118.14, 133.40], ["TopMetal2", 2.50, 133.40], ["TopMetal2", 2118.14, 209.00], ["TopMetal2", 2.50, 209.00], ["TopMetal2", 2118.14, 284.60], ["TopMetal2", 2.50, 284.60], ["TopMetal2", 2118.14, 360.20], ["TopMetal2", 2.50, 360.20], ["TopMetal2", 2118.14, 435.80], ["TopMetal2", 2.50, 435.80], ["TopMetal2", 2118.14, 511.40], ["TopMetal2", 2.50, 511.40], ["TopMetal2", 2118.14, 587.00], ["TopMetal2", 2.50, 587.00], ["TopMetal2", 2118.14, 662.60], ["TopMetal2", 2.50, 662.60], ["TopMetal2", 2118.14, 738.20], ["TopMetal2", 2.50, 738.20], ["TopMetal2", 2118.14, 813.80], ["TopMetal2", 2.50, 813.80], ["TopMetal2", 2118.14, 889.40], ["TopMetal2", 2.50, 889.40], ["TopMetal2", 2118.14, 965.00], ["TopMetal2", 2.50, 965.00], ["TopMetal2", 2118.14, 1040.60], ["TopMetal2", 2.50, 1040.60], ["TopMetal2", 2118.14, 1116.20], ["TopMetal2", 2.50, 1116.20], ["TopMetal2", 2118.14, 1191.80], ["TopMetal2", 2.50, 1191.80], ["TopMetal2", 2118.14, 1267.40], ["TopMetal2", 2.50, 1267.40], ["TopMetal2", 2118.14, 1343.00], ["TopMetal2", 2.50, 1343.00], ["TopMetal2", 2118.14, 1418.60], ["TopMetal2", 2.50, 1418.60], ["TopMetal2", 2118.14, 1494.20], ["TopMetal2", 2.50, 1494.20], ["TopMetal2", 2118.14, 1569.80], ["TopMetal2", 2.50, 1569.80], ["TopMetal2", 2118.14, 1645.40], ["TopMetal2", 2.50, 1645.40], ["TopMetal2", 2118.14, 1721.00], ["TopMetal2", 2.50, 1721.00], ["TopMetal2", 2118.14, 1796.60], ["TopMetal2", 2.50, 1796.60], ["TopMetal2", 2118.14, 1872.20], ["TopMetal2", 2.50, 1872.20], ["TopMetal2", 2118.14, 1947.80], ["TopMetal2", 2.50, 1947.80], ["TopMetal2", 2118.14, 2023.40], ["TopMetal2", 2.50, 2023.40], ["TopMetal2", 2118.14, 2099.00], ["TopMetal2", 2.50, 2099.00], ["TopMetal2", 1115.82, 2174.60], ["TopMetal2", 2.50, 2174.60], ["TopMetal2", 1115.82, 2250.20], ["TopMetal2", 2.50, 2250.20], ["TopMetal2", 1115.82, 2325.80], ["TopMetal2", 2.50, 2325.80], ["TopMetal2", 1115.82, 2401.40], ["TopMetal2", 2.50, 2401.40], ["TopMetal2", 1115.82, 2477.00], ["TopMetal2", 2.50, 2477.00], ["TopMetal2", 1115.82, 2552.60], ["TopMetal2", 2.50, 2552.60], ["TopMetal2", 1115.82, 2628.20], ["TopMetal2", 2.50, 2628.20], ["TopMetal2", 1115.82, 2703.80], ["TopMetal2", 2.50, 2703.80], ["TopMetal2", 1115.82, 2779.40], ["TopMetal2", 2.50, 2779.40], ["TopMetal2", 1115.82, 2855.00], ["TopMetal2", 2.50, 2855.00], ["TopMetal2", 1115.82, 2930.60], ["TopMetal2", 2.50, 2930.60], ["TopMetal2", 1115.82, 3006.20], ["TopMetal2", 2.50, 3006.20], ["TopMetal2", 1115.82, 3081.80], ["TopMetal2", 2.50, 3081.80], ["TopMetal2", 1115.82, 3157.40], ["TopMetal2", 2.50, 3157.40], ["TopMetal2", 1115.82, 3233.00], ["TopMetal2", 2.50, 3233.00], ["TopMetal2", 1115.82, 3308.60], ["TopMetal2", 2.50, 3308.60], ["TopMetal2", 1115.82, 3384.20], ["TopMetal2", 2.50, 3384.20], ["TopMetal2", 1115.82, 3459.80], ["TopMetal2", 2.50, 3459.80], ["TopMetal2", 1115.82, 3535.40], ["TopMetal2", 2.50, 3535.40], ["TopMetal2", 1115.82, 3611.00], ["TopMetal2", 2.50, 3611.00], ["TopMetal2", 1115.82, 3686.60], ["TopMetal2", 2.50, 3686.60], ["TopMetal2", 1115.82, 3762.20], ["TopMetal2", 2.50, 3762.20], ["TopMetal2", 1115.82, 3837.80], ["TopMetal2", 2.50, 3837.80], ["TopMetal2", 1115.82, 3913.40], ["TopMetal2", 2.50, 3913.40], ["TopMetal2", 1115.82, 3989.00], ["TopMetal2", 2.50, 3989.00], ["TopMetal2", 1115.82, 4064.60], ["TopMetal2", 2.50, 4064.60], ["TopMetal2", 1115.82, 4140.20], ["TopMetal2", 2.50, 4140.20]]
-sources.VSS = [["TopMetal2", 2118.14, 20.00], ["TopMetal2", 2.50, 20.00], ["TopMetal2", 2118.14, 95.60], ["TopMetal2", 2.50, 95.60], ["TopMetal2", 2118.14, 171.20], ["TopMetal2", 2.50, 171.20], ["TopMetal2", 2118.14, 246.80], ["TopMetal2", 2.50, 246.80], ["TopMetal2", 2118.14, 322.40], ["TopMetal2", 2.50, 322.40], ["TopMetal2", 2118.14, 398.00], ["TopMetal2", 2.50, 398.00], ["TopMetal2", 2118.14, 473.60], ["TopMetal2", 2.50, 473.60], ["TopMetal2", 2118.14, 549.20], ["TopMetal2", 2.50, 549.20], ["TopMetal2", 2118.14, 624.80], ["TopMetal2", 2.50, 624.80], ["TopMetal2", 2118.14, 700.40], ["TopMetal2", 2.50, 700.40], ["TopMetal2", 2118.14, 776.00], ["TopMetal2", 2.50, 776.00], ["TopMetal2", 2118.14, 851.60], ["TopMetal2", 2.50, 851.60], ["TopMetal2", 2118.14, 927.20], ["TopMetal2", 2.50, 927.20], ["TopMetal2", 2118.14, 1002.80], ["TopMetal2", 2.50, 1002.80], ["TopMetal2", 2118.14, 1026.00], ["TopMetal2", 2118.14, 1078.40], ["TopMetal2", 2.50, 1078.40], ["TopMetal2", 2118.14, 1154.00], ["TopMetal2", 2.50, 1154.00], ["TopMetal2", 2118.14, 1229.60], ["TopMetal2", 2.50, 1229.60], ["TopMetal2", 2118.14, 1305.20], ["TopMetal2", 2.50, 1305.20], ["TopMetal2", 2118.14, 1380.80], ["TopMetal2", 2.50, 1380.80], ["TopMetal2", 2118.14, 1456.40], ["TopMetal2", 2.50, 1456.40], ["TopMetal2", 2118.14, 1532.00], ["TopMetal2", 2.50, 1532.00], ["TopMetal2", 2118.14, 1607.60], ["TopMetal2", 2.50, 1607.60], ["TopMetal2", 2118.14, 1683.20], ["TopMetal2", 2.50, 1683.20], ["TopMetal2", 2118.14, 1758.80], ["TopMetal2", 2.50, 1758.80], ["TopMetal2", 2118.14, 1834.40], ["TopMetal2", 2.50, 1834.40], ["TopMetal2", 2118.14, 1910.00], ["TopMetal2", 2.50, 1910.00], ["TopMetal2", 2118.14, 1985.60], ["TopMetal2", 2.50, 1985.60], ["TopMetal2", 2118.14, 2061.20], ["TopMetal2", 2.50, 2061.20], ["TopMetal2", 2118.14, 2082.00], ["TopMetal2", 1115.82, 2136.80], ["TopMetal2", 2.50, 2136.80], ["TopMetal2", 1115.82, 2212.40], ["TopMetal2", 2.50, 2212.40], ["TopMetal2", 1115.82, 2288.00], ["TopMetal2", 2.50, 2288.00], ["TopMetal2", 1115.82, 2363.60], ["TopMetal2", 2.50, 2363.60], ["TopMetal2", 1115.82, 2439.20], ["TopMetal2", 2.50, 2439.20], ["TopMetal2", 1115.82, 2514.80], ["TopMetal2", 2.50, 2514.80], ["TopMetal2", 1115.82, 2590.40], ["TopMetal2", 2.50, 2590.40], ["TopMetal2", 1115.82, 2666.00], ["TopMetal2", 2.50, 2666.00], ["TopMetal2", 1115.82, 2741.60], ["TopMetal2", 2.50, 2741.60], ["TopMetal2", 1115.82, 2817.20], ["TopMetal2", 2.50, 2817.20], ["TopMetal2", 1115.82, 2892.80], ["TopMetal2", 2.50, 2892.80], ["TopMetal2", 1115.82, 2968.40], ["TopMetal2", 2.50, 2968.40], ["TopMetal2", 1115.82, 3044.00], ["TopMetal2", 2.50, 3044.00], ["TopMetal2", 1115.82, 3119.60], ["TopMetal2", 2.50, 3119.60], ["TopMetal2", 2.50, 3142.00], ["TopMetal2", 1115.82, 3195.20], ["TopMetal2", 2.50, 3195.20], ["TopMetal2", 1115.82, 3270.80], ["TopMetal2", 2.50, 3270.80], ["TopMetal2", 1115.82, 3346.40], ["TopMetal2", 2.50, 3346.40], ["TopMetal2", 1115.82, 3422.00], ["TopMetal2", 2.50, 3422.00], ["TopMetal2", 1115.82, 3497.60], ["TopMetal2", 2.50, 3497.60], ["TopMetal2", 1115.82, 3573.20], ["TopMetal2", 2.50, 3573.20], ["TopMetal2", 1115.82, 3648.80], ["TopMetal2", 2.50, 3648.80], ["TopMetal2", 1115.82, 3724.40], ["TopMetal2", 2.50, 3724.40], ["TopMetal2", 1115.82, 3800.00], ["TopMetal2", 2.50, 3800.00], ["TopMetal2", 1115.82, 3875.60], ["TopMetal2", 2.50, 3875.60], ["TopMetal2", 1115.82, 3951.20], ["TopMetal2", 2.50, 3951.20], ["TopMetal2", 1115.82, 4026.80], ["TopMetal2", 2.50, 4026.80], ["TopMetal2", 1115.82, 4102.40], ["TopMetal2", 2.50, 4102.40], ["TopMetal2", 1115.82, 4178.00], ["TopMetal2", 2.50, 4178.00]]
+macro_mw.acq_lane = 22.5
+sources.VDD = [["TopMetal2", 2121.98, 57.80], ["TopMetal2", 2.50, 57.80], ["TopMetal2", 2121.98, 133.40], ["TopMetal2", 2.50, 133.40], ["TopMetal2", 2121.98, 209.00], ["TopMetal2", 2.50, 209.00], ["TopMetal2", 2121.98, 284.60], ["TopMetal2", 2.50, 284.60], ["TopMetal2", 2121.98, 360.20], ["TopMetal2", 2.50, 360.20], ["TopMetal2", 2121.98, 435.80], ["TopMetal2", 2.50, 435.80], ["TopMetal2", 2121.98, 511.40], ["TopMetal2", 2.50, 511.40], ["TopMetal2", 2121.98, 587.00], ["TopMetal2", 2.50, 587.00], ["TopMetal2", 2121.98, 662.60], ["TopMetal2", 2.50, 662.60], ["TopMetal2", 2121.98, 738.20], ["TopMetal2", 2.50, 738.20], ["TopMetal2", 2121.98, 813.80], ["TopMetal2", 2.50, 813.80], ["TopMetal2", 2121.98, 889.40], ["TopMetal2", 2.50, 889.40], ["TopMetal2", 2121.98, 965.00], ["TopMetal2", 2.50, 965.00], ["TopMetal2", 2121.98, 1040.60], ["TopMetal2", 2.50, 1040.60], ["TopMetal2", 2121.98, 1116.20], ["TopMetal2", 2.50, 1116.20], ["TopMetal2", 2121.98, 1191.80], ["TopMetal2", 2.50, 1191.80], ["TopMetal2", 2121.98, 1267.40], ["TopMetal2", 2.50, 1267.40], ["TopMetal2", 2121.98, 1343.00], ["TopMetal2", 2.50, 1343.00], ["TopMetal2", 2121.98, 1418.60], ["TopMetal2", 2.50, 1418.60], ["TopMetal2", 2121.98, 1494.20], ["TopMetal2", 2.50, 1494.20], ["TopMetal2", 2121.98, 1569.80], ["TopMetal2", 2.50, 1569.80], ["TopMetal2", 2121.98, 1645.40], ["TopMetal2", 2.50, 1645.40], ["TopMetal2", 2121.98, 1721.00], ["TopMetal2", 2.50, 1721.00], ["TopMetal2", 2121.98, 1796.60], ["TopMetal2", 2.50, 1796.60], ["TopMetal2", 2121.98, 1872.20], ["TopMetal2", 2.50, 1872.20], ["TopMetal2", 2121.98, 1947.80], ["TopMetal2", 2.50, 1947.80], ["TopMetal2", 2121.98, 2023.40], ["TopMetal2", 2.50, 2023.40], ["TopMetal2", 2121.98, 2099.00], ["TopMetal2", 2.50, 2099.00], ["TopMetal2", 1117.74, 2174.60], ["TopMetal2", 2.50, 2174.60], ["TopMetal2", 1117.74, 2250.20], ["TopMetal2", 2.50, 2250.20], ["TopMetal2", 1117.74, 2325.80], ["TopMetal2", 2.50, 2325.80], ["TopMetal2", 1117.74, 2401.40], ["TopMetal2", 2.50, 2401.40], ["TopMetal2", 1117.74, 2477.00], ["TopMetal2", 2.50, 2477.00], ["TopMetal2", 1117.74, 2552.60], ["TopMetal2", 2.50, 2552.60], ["TopMetal2", 1117.74, 2628.20], ["TopMetal2", 2.50, 2628.20], ["TopMetal2", 1117.74, 2703.80], ["TopMetal2", 2.50, 2703.80], ["TopMetal2", 1117.74, 2779.40], ["TopMetal2", 2.50, 2779.40], ["TopMetal2", 1117.74, 2855.00], ["TopMetal2", 2.50, 2855.00], ["TopMetal2", 1117.74, 2930.60], ["TopMetal2", 2.50, 2930.60], ["TopMetal2", 1117.74, 3006.20], ["TopMetal2", 2.50, 3006.20], ["TopMetal2", 1117.74, 3081.80], ["TopMetal2", 2.50, 3081.80], ["TopMetal2", 1117.74, 3157.40], ["TopMetal2", 2.50, 3157.40], ["TopMetal2", 1117.74, 3233.00], ["TopMetal2", 2.50, 3233.00], ["TopMetal2", 1117.74, 3308.60], ["TopMetal2", 2.50, 3308.60], ["TopMetal2", 1117.74, 3384.20], ["TopMetal2", 2.50, 3384.20], ["TopMetal2", 1117.74, 3459.80], ["TopMetal2", 2.50, 3459.80], ["TopMetal2", 1117.74, 3535.40], ["TopMetal2", 2.50, 3535.40], ["TopMetal2", 1117.74, 3611.00], ["TopMetal2", 2.50, 3611.00], ["TopMetal2", 1117.74, 3686.60], ["TopMetal2", 2.50, 3686.60], ["TopMetal2", 1117.74, 3762.20], ["TopMetal2", 2.50, 3762.20], ["TopMetal2", 1117.74, 3837.80], ["TopMetal2", 2.50, 3837.80], ["TopMetal2", 1117.74, 3913.40], ["TopMetal2", 2.50, 3913.40], ["TopMetal2", 1117.74, 3989.00], ["TopMetal2", 2.50, 3989.00], ["TopMetal2", 1117.74, 4064.60], ["TopMetal2", 2.50, 4064.60], ["TopMetal2", 1117.74, 4140.20], ["TopMetal2", 2.50, 4140.20]]
+sources.VSS = [["TopMetal2", 2121.98, 20.00], ["TopMetal2", 2.50, 20.00], ["TopMetal2", 2121.98, 95.60], ["TopMetal2", 2.50, 95.60], ["TopMetal2", 2121.98, 171.20], ["TopMetal2", 2.50, 171.20], ["TopMetal2", 2121.98, 246.80], ["TopMetal2", 2.50, 246.80], ["TopMetal2", 2121.98, 322.40], ["TopMetal2", 2.50, 322.40], ["TopMetal2", 2121.98, 398.00], ["TopMetal2", 2.50, 398.00], ["TopMetal2", 2121.98, 473.60], ["TopMetal2", 2.50, 473.60], ["TopMetal2", 2121.98, 549.20], ["TopMetal2", 2.50, 549.20], ["TopMetal2", 2121.98, 624.80], ["TopMetal2", 2.50, 624.80], ["TopMetal2", 2121.98, 700.40], ["TopMetal2", 2.50, 700.40], ["TopMetal2", 2121.98, 776.00], ["TopMetal2", 2.50, 776.00], ["TopMetal2", 2121.98, 851.60], ["TopMetal2", 2.50, 851.60], ["TopMetal2", 2121.98, 927.20], ["TopMetal2", 2.50, 927.20], ["TopMetal2", 2121.98, 1002.80], ["TopMetal2", 2.50, 1002.80], ["TopMetal2", 2121.98, 1026.00], ["TopMetal2", 2121.98, 1078.40], ["TopMetal2", 2.50, 1078.40], ["TopMetal2", 2121.98, 1154.00], ["TopMetal2", 2.50, 1154.00], ["TopMetal2", 2121.98, 1229.60], ["TopMetal2", 2.50, 1229.60], ["TopMetal2", 2121.98, 1305.20], ["TopMetal2", 2.50, 1305.20], ["TopMetal2", 2121.98, 1380.80], ["TopMetal2", 2.50, 1380.80], ["TopMetal2", 2121.98, 1456.40], ["TopMetal2", 2.50, 1456.40], ["TopMetal2", 2121.98, 1532.00], ["TopMetal2", 2.50, 1532.00], ["TopMetal2", 2121.98, 1607.60], ["TopMetal2", 2.50, 1607.60], ["TopMetal2", 2121.98, 1683.20], ["TopMetal2", 2.50, 1683.20], ["TopMetal2", 2121.98, 1758.80], ["TopMetal2", 2.50, 1758.80], ["TopMetal2", 2121.98, 1834.40], ["TopMetal2", 2.50, 1834.40], ["TopMetal2", 2121.98, 1910.00], ["TopMetal2", 2.50, 1910.00], ["TopMetal2", 2121.98, 1985.60], ["TopMetal2", 2.50, 1985.60], ["TopMetal2", 2121.98, 2061.20], ["TopMetal2", 2.50, 2061.20], ["TopMetal2", 2121.98, 2082.00], ["TopMetal2", 1117.74, 2136.80], ["TopMetal2", 2.50, 2136.80], ["TopMetal2", 1117.74, 2212.40], ["TopMetal2", 2.50, 2212.40], ["TopMetal2", 1117.74, 2288.00], ["TopMetal2", 2.50, 2288.00], ["TopMetal2", 1117.74, 2363.60], ["TopMetal2", 2.50, 2363.60], ["TopMetal2", 1117.74, 2439.20], ["TopMetal2", 2.50, 2439.20], ["TopMetal2", 1117.74, 2514.80], ["TopMetal2", 2.50, 2514.80], ["TopMetal2", 1117.74, 2590.40], ["TopMetal2", 2.50, 2590.40], ["TopMetal2", 1117.74, 2666.00], ["TopMetal2", 2.50, 2666.00], ["TopMetal2", 1117.74, 2741.60], ["TopMetal2", 2.50, 2741.60], ["TopMetal2", 1117.74, 2817.20], ["TopMetal2", 2.50, 2817.20], ["TopMetal2", 1117.74, 2892.80], ["TopMetal2", 2.50, 2892.80], ["TopMetal2", 1117.74, 2968.40], ["TopMetal2", 2.50, 2968.40], ["TopMetal2", 1117.74, 3044.00], ["TopMetal2", 2.50, 3044.00], ["TopMetal2", 1117.74, 3119.60], ["TopMetal2", 2.50, 3119.60], ["TopMetal2", 2.50, 3142.00], ["TopMetal2", 1117.74, 3195.20], ["TopMetal2", 2.50, 3195.20], ["TopMetal2", 1117.74, 3270.80], ["TopMetal2", 2.50, 3270.80], ["TopMetal2", 1117.74, 3346.40], ["TopMetal2", 2.50, 3346.40], ["TopMetal2", 1117.74, 3422.00], ["TopMetal2", 2.50, 3422.00], ["TopMetal2", 1117.74, 3497.60], ["TopMetal2", 2.50, 3497.60], ["TopMetal2", 1117.74, 3573.20], ["TopMetal2", 2.50, 3573.20], ["TopMetal2", 1117.74, 3648.80], ["TopMetal2", 2.50, 3648.80], ["TopMetal2", 1117.74, 3724.40], ["TopMetal2", 2.50, 3724.40], ["TopMetal2", 1117.74, 3800.00], ["TopMetal2", 2.50, 3800.00], ["TopMetal2", 1117.74, 3875.60], ["TopMetal2", 2.50, 3875.60], ["TopMetal2", 1117.74, 3951.20], ["TopMetal2", 2.50, 3951.20], ["TopMetal2", 1117.74, 4026.80], ["TopMetal2", 2.50, 4026.80], ["TopMetal2", 1117.74, 4102.40], ["TopMetal2", 2.50, 4102.40], ["TopMetal2", 1117.74, 4178.00], ["TopMetal2", 2.50, 4178.00]]
 
 [[allow]]
 what = "unread_input"

@@ -52,15 +52,18 @@ foreach {name orient x y} $lane_places {
   place_macro -macro_name [[find_instances acq_lane $name] getName] -location [list $x $y] -orientation $orient -exact
 }
 
-# The context and statistics SRAMs face each other across the hub channel
-# at the top of the corner, right against the spine; the log SRAM sits low
-# with its pins up, above the channel for the bottom pins.
+# The context SRAM sits at the top of the corner, right against the spine,
+# with its pins down onto the hub channel, which holds the scheduler. The
+# statistics SRAM sits below that channel with its pins down as well, onto
+# the open middle of the corner where the statistics unit meets the report
+# arbiter, the register file and the log. The log SRAM sits low with its
+# pins up, above the channel for the bottom pins.
 lassign [size_of [find_instances $memory *u_ctx*]] memory_width memory_height
 set memory_x [expr {floor(($lane_width - $macro_halo - $memory_width) / $site_width) * $site_width}]
 set ctx_y [expr {$notch_y - $macro_halo - $memory_height}]
 set stats_y [expr {$ctx_y - $hub_channel - $memory_height}]
 place_macro -macro_name [[find_instances $memory *u_ctx*] getName] -location [list $memory_x $ctx_y] -orientation R0 -exact
-place_macro -macro_name [[find_instances $memory *u_stats*] getName] -location [list $memory_x $stats_y] -orientation MX -exact
+place_macro -macro_name [[find_instances $memory *u_stats*] getName] -location [list $memory_x $stats_y] -orientation R0 -exact
 place_macro -macro_name [[find_instances $memory *u_log*] getName] -location [list $memory_x $bottom_channel] -orientation MX -exact
 
 # keep-outs: no rows under or right beside a lane or an SRAM

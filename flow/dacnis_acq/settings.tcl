@@ -10,12 +10,16 @@ set black_boxes {acq_lane}
 # netlist drops it so that they match the lane's views
 set black_box_parameters {DATAPATHS}
 set clock_period 8.695
+# The scheduler's due-time adder and the statistics update cross the hub
+# and the clock tree's skew between the register file and the hub; with
+# Brent-Kung carries the 24-bit due-time add took 8 ns (5_cts, -0.810 ns).
+set adder_choice kogge-stone
 
 # floorplan
 set memory RM_IHPSG13_1P_512x64_c2_bm_bist
 set lane_gap 37.8
 set spine_width 120.0
-set hub_channel 150.0
+set hub_channel 220.0
 set bottom_channel 60.0
 set macro_halo 10.0
 set lane_halo_x 4.8
@@ -23,7 +27,10 @@ set lane_halo_y 3.78
 set symbol_pin_pitch_tracks 6
 set bottom_pin_pitch 3.36
 
-# scan
+# scan: four chains on clk and one on pclk, by top port bit; each lane's
+# four chains go through to the top's ports from its first bit
+set scan_chains {clk {16 17 18 19} pclk {20}}
+set scan_partitions {u_lane0 0 u_lane1 4 u_lane2 8 u_lane3 12}
 set scan_enable scan_en
 
 # power grid
@@ -38,7 +45,13 @@ set macro_strap_width 2.0
 set macro_strap_pitch 20.0
 set supply_pin_layer TopMetal2
 
-# placement
+# placement: the hub region between u_stats and the pin edge of u_ctx holds
+# the context SRAM's wrapper and the logic that feeds only it
+# (flow/dacnis_acq/regions.tcl)
+set hub_units {u_scheduler.u_ctx}
+set hub_below *u_stats.u_macro
+set hub_above *u_ctx.u_macro
+set hub_east u_lane3
 set signal_layers Metal2-TopMetal1
 set clock_layers Metal2-TopMetal1
 # Routability-driven placement reads the lanes' full obstructions as
@@ -57,5 +70,8 @@ set hold_margin 0.3
 set memory_clock_on_leaf 1
 
 # routing
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# The top's cells are sparse, so Metal2 and Metal3 keep more of their
+# tracks than in the lane; at 0.65 and 0.5 the spine at the notch's inner
+# corner kept 10 overflows after ten rounds.
+set layer_adjustments {Metal2 0.45 Metal3 0.35 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 set protected_blocks {acq_lane}

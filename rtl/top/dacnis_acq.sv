@@ -153,8 +153,9 @@ module dacnis_acq (
   assign sym3_ready = sym_ready[3];
 
   // lanes
-  // The lanes' own sym_ready equals the top's and is not used. Scan chains
-  // are stitched by the flow, which is why the scan ports stay open here.
+  // The lanes' own sym_ready equals the top's and is not used. Each lane's
+  // four scan chains run from scan_in[4l+3:4l] to scan_out[4l+3:4l]; the
+  // top's own chains on bits 20 to 16 are stitched by the flow.
   /* verilator lint_off PINCONNECTEMPTY */
   acq_lane u_lane0 (
     .clk           (clk),
@@ -182,8 +183,8 @@ module dacnis_acq (
     .cfg_rdata     (cfg_rdata[31:0]),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
-    .scan_in       (4'd0),
-    .scan_out      ()
+    .scan_in       (scan_in[3:0]),
+    .scan_out      (scan_out[3:0])
   );
 
   acq_lane u_lane1 (
@@ -212,8 +213,8 @@ module dacnis_acq (
     .cfg_rdata     (cfg_rdata[63:32]),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
-    .scan_in       (4'd0),
-    .scan_out      ()
+    .scan_in       (scan_in[7:4]),
+    .scan_out      (scan_out[7:4])
   );
 
   acq_lane u_lane2 (
@@ -242,8 +243,8 @@ module dacnis_acq (
     .cfg_rdata     (cfg_rdata[95:64]),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
-    .scan_in       (4'd0),
-    .scan_out      ()
+    .scan_in       (scan_in[11:8]),
+    .scan_out      (scan_out[11:8])
   );
 
   acq_lane u_lane3 (
@@ -272,13 +273,13 @@ module dacnis_acq (
     .cfg_rdata     (cfg_rdata[127:96]),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
-    .scan_in       (4'd0),
-    .scan_out      ()
+    .scan_in       (scan_in[15:12]),
+    .scan_out      (scan_out[15:12])
   );
 
   /* verilator lint_on PINCONNECTEMPTY */
 
-  assign scan_out = '0;
+  assign scan_out[20:16] = '0;
 
   // report path
   top_rpt u_report (
