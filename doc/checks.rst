@@ -99,6 +99,10 @@ Running the checks
 Last run
 --------
 
+Run hub-route (commit 0335b21) ran ``flat-timing`` on the sign-off runs' own final netlists and parasitics of both levels (``FLAT_SOURCE=signoff``, the default). At the slow corner it fails: setup -0.640 ns over the chip, from ``u_report.rec_beats[59]`` to ``u_scheduler.u_ctx.data_q[41]``, and -0.298 ns through ``u_lane1``, from its ``u_ctx.process_buffer`` to ``u_report.rec_beats[153]``; hold is +0.337 ns, and all 792 unannotated drivers have no load. At the fast corner it passes, with setup +2.497 ns and hold +0.087 ns. The miss is listed in ``signoff/pending`` as ``flat_timing``. The scan shift simulation of the same run flushed all chains of both levels on their routed netlists.
+
+The paragraphs below record the first run, on placed stand-ins.
+
 Run checks-1 on 2026-12-22 read copies of the build taken at 01:07 UTC, with 8 datapaths. The top's netlist and placement came from the RTL of commit dd16fed, and the lane's from the same RTL with ``lane_ctx.sv``, ``lane_est.sv`` and ``lane_rotator.sv`` changed.
 
 .. list-table::

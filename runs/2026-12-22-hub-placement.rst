@@ -48,3 +48,8 @@ Full build
    The flow then built both levels from the committed files. The lane was placed again because the placement script changed (the hub hook, a no-op in the lane), and its ECO stage found one endpoint 0.014 ns short on its extracted parasitics, repaired it with 12 cells and routed the lane again; the second check found no miss. Its sign-off run ended SIGNOFF PASS with setup +0.489 ns and hold +0.126 ns (run hub-route).
 
    One top build was discarded: an early target started by hand while the flow ran wrote the lane's views from the placed lane over the routed lane's. Those views give the clock pin the capacitance of every sink behind the unbuilt tree (3.93 pF at the fast corner, against 0.13 pF from the routed lane), and the top then saw a 2.4 ns wire delay into each lane's clock pin and hold misses of up to 1.8 ns at the lane inputs. The views were written again from the routed lane and the top was built again from its floorplan. Flow stages must not run beside another make run on the same build folder.
+
+Run hub-route
+   With the lanes' scan ports wired in the RTL, the top was built once more from synthesis. Global route had no overflow and +0.080 ns of setup at the slow corner; detailed route ended with 0 violations. On the extracted layout the ECO stage found 41 slew and 32 capacitance misses, gave 51 nets a driving ``sg13g2_buf_8`` and routed again; the second round still found setup misses, 17 slew and 27 capacitance misses and repaired them once more (``runs/dacnis_acq_eco.txt``). Each full reroute moves other long nets, so the stage does not converge in two rounds: the flow's final figure is -0.640 ns of setup, where the build before the scan wiring ended at -0.078 ns.
+
+   The sign-off run on this build ended SIGNOFF FAIL with 21 checks passing, among them equiv and rtl (both failed on the build before, on the lanes' scan inputs), drc (837 s), lvs, levels, crossings, constrained, structure, IR and power (108.4 mW). It misses setup by 0.413 ns on 6 endpoints (``u_report.rec_beats`` to ``u_scheduler.u_ctx.data_q``, the context update that climbs past ``u_stats`` to the hub), 5 slew and 10 capacitance limits, and the antenna ratio on 2 nets that the ECO's last reroute made. The next step is an ECO that changes only the failing nets instead of routing every net again, and the context update's first stage moved to the hub.

@@ -119,5 +119,25 @@ One row a run that decided something. Setup and hold are the worst slack at the 
      - 0
      - 598,601, 60%
      - Scan chains stitched before the clock tree
+   * - hub-route
+     - 0335b21
+     - ``acq_lane``
+     - GDS, ECO and sign-off run (SIGNOFF PASS)
+     - +0.396 / 0 (flow, extracted); +0.489 sign-off
+     - +0.355 / +0.105 (flow); +0.126 sign-off
+     - 0
+     - 0
+     - 598,932, 60%
+     - Hub placement, statistics SRAM facing down, parallel-prefix adders
+   * - hub-route
+     - 0335b21
+     - ``dacnis_acq``
+     - GDS, ECO and sign-off run (SIGNOFF FAIL: slack, electrical, antenna)
+     - -0.640 / -1.81 (flow, extracted); -0.413 / -0.731 sign-off
+     - +0.351 / +0.087 (flow); +0.101 sign-off
+     - 0
+     - 0
+     - 4,796,944, 54% (L of 2,124.48 x 4,180.68 um)
+     - Hub placement, statistics SRAM facing down, parallel-prefix adders
 
 n.r. means not recorded. The hold misses before the clock tree are all SRAM inputs fed straight from the wrapper's pin registers, as the specification expects (about 0.65 ns of delay a pin is still to be added).

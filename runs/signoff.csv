@@ -15,3 +15,25 @@ acq_lane,sweep_work,463984
 acq_lane,synth_cells,18923
 acq_lane,timed_endpoints,11440
 acq_lane,wire_length_um,899446
+dacnis_acq,bench_aimed_clears,24
+dacnis_acq,bench_aimed_resets,8
+dacnis_acq,bench_clears_after_update,19
+dacnis_acq,bench_clears_before_update,5
+dacnis_acq,bench_clears_inside_update,10
+dacnis_acq,bench_cycles,2.65791e+06
+dacnis_acq,bench_cycles_per_window,58079
+dacnis_acq,bench_resets_inside_report,5
+dacnis_acq,bench_windows_per_lane_per_mcycle,17.22
+dacnis_acq,cell_area_um2,270246
+dacnis_acq,core_area_um2,8.88177e+06
+dacnis_acq,die_area_um2,8.88177e+06
+dacnis_acq,excepted_endpoints,324
+dacnis_acq,exceptions,9
+dacnis_acq,hold_slack_ns,0.101301
+dacnis_acq,max_delays_ns,8.695
+dacnis_acq,period_ns,8.695
+dacnis_acq,power_mw,108.401
+dacnis_acq,setup_slack_ns,-0.413196
+dacnis_acq,synth_cells,8095
+dacnis_acq,timed_endpoints,9385
+dacnis_acq,wire_length_um,2.09756e+06
