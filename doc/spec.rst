@@ -135,27 +135,39 @@ Interpolation
 
       delta = sign(s_+ - s_-) * floor(128 * abs(s_+ - s_-) / D)
 
-   in units of 1/256 of a bin. delta is 0 when h* is 0 or 7, or when D is 0. Its magnitude never exceeds 128. The coarse frequency is f_c = f(h*) + 10 * delta in units of 2^-16 cycles per symbol, since a bin is 2,560 units.
+   in units of 1/256 of a bin. At h* = 0 there is no s_-, and at h* = 7 no s_+, and the missing neighbour is taken as a score of zero. The outer hypotheses then interpolate like the others, which matters because a carrier beyond the outer bin centres would otherwise get f(h*) as its coarse frequency and leave the fine search's reach. delta is 0 when D is 0, and its magnitude never exceeds 128. The coarse frequency is f_c = f(h*) + 10 * delta in units of 2^-16 cycles per symbol, since a bin is 2,560 units.
 
 Estimation
 ~~~~~~~~~~
 
-Estimation runs on a locked window when est is enabled. It uses the capture buffer of the window, the rotator and the score map as its working store. It must finish within 22,000 cycles.
+Estimation runs on a locked window when est is enabled. It uses the capture buffer of the window, the rotator, the score map and a store of 64 twelve-bit values as its working store. It must finish within 22,000 cycles.
 
 Chip sums
    The lane reads window positions o* + k for k from 68 to 899, rotates each by phi(k) = -(f_c * k) mod 2^16 (the rotator starts at -(68 f_c)), and forms u(k) = z * conj(r(k)) as in the sweep. The chip sum y(c) is the sum of u(k) over chip c, and each y(c) is written to score map address c as ``{y_I[15:0], y_Q[15:0]}``.
 
 Fine frequency search
-   The coarse frequency can be off by up to half a bin at -10 dB, while a coherent decode needs the residual within about 3e-4 cycles per symbol. We therefore search in two stages. The first stage tries f_s = 64 * s for s from -20 to 20, which covers half a bin on each side. The second tries f_s = F1 + 16 * s for s from -5 to 5, where F1 is the first stage's winner. Frequencies are in units of 2^-16 cycles per symbol, so the final step is 2^-12 cycles per symbol (2.4e-4). The second stage reaches 80 units on each side of F1, because the codeword at 64 units from its true frequency looks much like the codeword with Walsh index bit 5 flipped, at about 0.72 of the full magnitude.
+   The coarse frequency can be off by up to half a bin at -10 dB, while a coherent decode needs the residual within about 3e-4 cycles per symbol. We therefore search in two stages. The first stage tries f_s = 64 * s for s from -20 to 20, which covers half a bin on each side, and the second tries f_s = F1 + 16 * t for t from -5 to 5 around the first stage's result F1. Frequencies are in units of 2^-16 cycles per symbol, so the final step is 2^-12 cycles per symbol (2.4e-4). The second stage reaches 80 units on each side of F1, because the codeword at 64 units from its true frequency looks much like the codeword with Walsh index bit 5 flipped, at about 0.72 of the full magnitude.
 
-   At each frequency, chip sum c is rotated by phi = -(f_s * (13c + 40)) mod 2^16, which refers it to the centre of the known part. A 64-point Walsh-Hadamard transform Y(i) = sum over c of y'(c) * (-1)^parity(i and c) then follows, built from three radix-4 stages with c = 16 c2 + 4 c1 + c0. Stage A combines over c0, stage B over c1 and stage C over c2. Each stage forms the four outputs of its group as sum over b of (-1)^parity(a and b) * x(b) for a from 0 to 3, and shifts each result right by one bit arithmetically. Groups are taken in ascending order of 4 times the higher of the other two digits plus the lower, and outputs in ascending a. Stage A writes output a of group (c2, c1) to score map address 128 + 16 c2 + 4 c1 + a, and stage B output a of group (c2, c0) to 192 + 16 c2 + 4 a + c0. Stage C's outputs are not stored, and output a of group (c1, c0) is Y(16 a + 4 c1 + c0). After estimation, addresses 128 to 255 hold the stages of the last frequency tried. For each output of stage C the magnitude
+   At each frequency, chip sum c is rotated by phi = -(f_s * (13c + 40)) mod 2^16, which refers it to the centre of the known part. A 64-point Walsh-Hadamard transform Y(i) = sum over c of y'(c) * (-1)^parity(i and c) then follows, built from three radix-4 stages with c = 16 c2 + 4 c1 + c0. Stage A combines over c0, stage B over c1 and stage C over c2. Each stage forms the four outputs of its group as sum over b of (-1)^parity(a and b) * x(b) for a from 0 to 3, and shifts each result right by one bit arithmetically. Groups are taken in ascending order of 4 times the higher of the other two digits plus the lower, and outputs in ascending a. Stage A writes output a of group (c2, c1) to score map address 128 + 16 c2 + 4 c1 + a, and stage B output a of group (c2, c0) to 192 + 16 c2 + 4 a + c0. Stage C's outputs are not stored, and output a of group (c1, c0) is Y(16 a + 4 c1 + c0). After estimation, addresses 128 to 255 hold the stages of the last frequency tried, F1 + 80. For each output of stage C the lane forms the magnitude
 
       mag = max(abs(Y_I), abs(Y_Q)) + (min(abs(Y_I), abs(Y_Q)) >> 2) + (min(abs(Y_I), abs(Y_Q)) >> 3)
 
-   is compared with the best of the stage so far, and a strictly greater one replaces it. The order is frequency by frequency in ascending s, and within a frequency the order in which stage C produces its outputs, so the first of equal magnitudes wins. Each stage keeps its own best.
+   and its stored value v = mag >> 3. A chip sum is at most 2,353 in magnitude, so mag never exceeds 20,100 and v fits 12 bits (bits 14:3 of mag). The lane keeps the 64 values of v of the previous frequency, so that each output meets the same index's value one step earlier. Note that v is not saturated. With nine bits cut at 511, a strong window's pairs tie at the ceiling far from the carrier, and the first of them wins.
+
+   Both stages compare in the same order, frequency by frequency in ascending s or t, and within a frequency in the order in which stage C produces its outputs. A strictly greater figure replaces the best, so the first of equal figures wins, and a best of zero at the stage's first figure stands until a larger one arrives.
+
+   The first stage scores pairs of neighbouring steps. From s = -19 on, output i at step s has the figure P = v(s - 1, i)^2 + v(s, i)^2, below 2^24, and F1 = 64 s - 32 is the midpoint of the best pair. The pair matters because a carrier halfway between two steps of 64 units turns by 0.41 cycles over the codeword and keeps only 0.75 of its magnitude at either step, which is level with its quarter-turn and sidelobe aliases. The pair's energy is at least 1.05 times the carrier's own energy on frequency wherever it falls between the steps, and at most 0.56 of it for a quarter-turn alias. The first stage's index is not used.
+
+   The second stage compares mag and gives the winning step t* and Walsh index i*.
 
 Walsh index and frequency
-   The second stage's winner gives the frequency estimate f_e = f_c + f_s* and the Walsh index i*.
+   The second stage's winner is refined by a parabola through the winning index's stored values at the steps either side. With m_- = v(t* - 1, i*), m_0 = v(t*, i*), m_+ = v(t* + 1, i*) and D = 2 m_0 - m_- - m_+, the correction is
+
+      c = sign(m_+ - m_-) * floor(8 * abs(m_+ - m_-) / D)
+
+   in units of 2^-16 cycles per symbol. c is 0 when t* is -5 or 5, or when D is 0. Since the winner's magnitude is at least that of its index at both neighbouring steps, D is never below abs(m_+ - m_-), so abs(c) never exceeds 8. The frequency estimate is f_e = f_c + F1 + 16 t* + c, and the Walsh index is i*. The correction cuts the residual frequency error from 6.5 to 4.2 units RMS at -10 dB (MODCOD error rate study, run C), which keeps the 68 known symbols coherent with the codeword in the pilot pass.
+
+   Of the changes to the search that the MODCOD error rate study tried, the paired first stage, the interpolation at the outer hypotheses and the correction c are used. They need no extra search step. A partner step a quarter turn from the winner and a half-turn check on the known part gained only within the study's 95% intervals, for another search step, two more passes over the known part and four more products, and are not used.
 
 Polarity, phase and MER
    With the Walsh index known, the whole header is known but for its polarity, so it serves as 900 pilots. The lane reads the header again, rotates it by -(f_e * k) mod 2^16 and forms u(k) = z * conj(r(k)). It accumulates three sums: K = sum of u(k) over the known part (k < 68), C = sum of u(k) * (-1)^parity(i* and c) over the chips (c = (k - 68) / 13), and S2 = sum of (u_I^2 + u_Q^2) over all 900 symbols. The polarity q is 1 when C_I * K_I + C_Q * K_Q < 0, and 0 otherwise, and the MODCOD is ``{i*[5:0], q}``. Deciding the polarity here, at the final frequency, keeps the 68 known symbols coherent. S1 = K + C when q is 0 and K - C when q is 1, which is the sum of u(k) * conj(c(k)).
@@ -219,7 +231,7 @@ Clock gates are the kit's ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, 
 Floorplan
 ---------
 
-The lane is sized from its first synthesis at a start utilization of 54%. Its height is a whole number of 3.78 um rows and its width a whole number of 0.48 um sites. All its pins are on its west edge in R0, with the symbol group at the north end. The capture buffers sit along the north edge with their pins facing south, next to the ingress at the north-west corner, and the score map sits on the south edge in MX with its pins facing north, beside the peak picker and estimator. The datapath array fills the middle, with the reference generator on its west side. Lanes route signals on Metal1 to Metal5 and carry their grid on Metal5 and TopMetal1.
+The lane was sized from its first synthesis at a start utilization of 54%, and its outline of 1,002.24 x 1,016.82 um is frozen since release 1.0. Its height is a whole number of 3.78 um rows and its width a whole number of 0.48 um sites. All its pins are on its west edge in R0, with the symbol group at the north end. The capture buffers sit along the north edge with their pins facing south, next to the ingress at the north-west corner, and the score map sits on the south edge in MX with its pins facing north, beside the peak picker and estimator. The datapath array fills the middle, with the reference generator on its west side. Lanes route signals on Metal1 to Metal5 and carry their grid on Metal5 and TopMetal1.
 
 The top is an L of two columns. The left column holds the corner, with the top's logic and SRAMs, two lanes tall, and lanes 0 and 1 stacked above it in R180. A vertical channel, the spine, about 120 um wide, runs east of the left column over the full height. The right column holds lanes 2 and 3 in R0, stacked beside the corner. The channelizer's notch is above lane 3 and east of the spine. The symbol pins sit on the notch's two inner edges next to its inner corner, streams 0 and 1 on the vertical edge and streams 2 and 3 on the horizontal one. Gaps between lanes are at most 40 um, and no top-level signal crosses a lane. ``u_ctx`` sits at the top of the corner with its pins down onto a horizontal channel, the hub, which holds its wrapper and the scheduler. ``u_stats`` sits below that channel, also with its pins down, onto the open middle of the corner where the statistics unit meets the report arbiter, the register file and the log. ``u_log`` sits low near the APB and log pins on the bottom edge with its pins up. Facing ``u_stats`` up into the hub put the statistics update logic on both sides of the macro (run record: hub placement). The top routes signals up to TopMetal1, and TopMetal2 carries its power. The static IR-drop limit of 3% is shared as 1.2% inside a lane and 1.8% at the top.
 
