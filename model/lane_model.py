@@ -16,6 +16,7 @@ CORDIC_STAGES = 14
 MER_MAX = 32767
 MER_MIN = -32768
 BIN = 2560
+STORED_BITS = 12
 
 
 def table_value(amplitude):
@@ -102,20 +103,36 @@ def pick_peak(scores):
     return best, best_address, second, total & ((1 << 40) - 1)
 
 
-def interpolate(scores, best_address):
-    hyp = best_address // OFFSETS
-    offset = best_address % OFFSETS
-    if hyp in (0, HYPOTHESES - 1):
-        return 0
-    centre = scores[best_address]
-    below = scores[(hyp - 1) * OFFSETS + offset]
-    above = scores[(hyp + 1) * OFFSETS + offset]
+def parabola_step(below, centre, above, scale):
+    """sign(above - below) * floor(scale * |above - below| / (2 centre - below - above)), 0 when flat."""
     curvature = 2 * centre - below - above
     if curvature == 0:
         return 0
     difference = above - below
-    magnitude = (128 * abs(difference)) // curvature
+    magnitude = (scale * abs(difference)) // curvature
     return magnitude if difference > 0 else -magnitude if difference < 0 else 0
+
+
+# search="release-1.0" is the released estimator, "release-1.1" the paired first stage, edge delta and refinement
+SEARCHES = ("release-1.1", "release-1.0")
+
+
+def check_search(search):
+    if search not in SEARCHES:
+        raise ValueError(f"search must be one of {', '.join(SEARCHES)}")
+
+
+def interpolate(scores, best_address, search="release-1.1"):
+    check_search(search)
+    hyp = best_address // OFFSETS
+    offset = best_address % OFFSETS
+    if search == "release-1.0" and hyp in (0, HYPOTHESES - 1):
+        return 0
+
+    # missing neighbour beyond hypothesis 0 or 7 scores zero
+    below = scores[(hyp - 1) * OFFSETS + offset] if hyp > 0 else 0
+    above = scores[(hyp + 1) * OFFSETS + offset] if hyp < HYPOTHESES - 1 else 0
+    return parabola_step(below, scores[best_address], above, 128)
 
 
 # Estimation
@@ -167,28 +184,62 @@ def magnitude(value):
     return big + (small >> 2) + (small >> 3)
 
 
+def stored_level(level):
+    """Bits 14:3 of a stage C magnitude. A magnitude stays below 20,200, so nothing is cut."""
+    if level >> 3 >= 1 << STORED_BITS:
+        raise ValueError(f"stage C magnitude {level} does not fit the store")
+    return level >> 3
+
+
 def transform_search(chips_iq, frequencies):
-    """Best stage C output over the given frequencies, strictly greater wins."""
+    """Best stage C output over the given frequencies, strictly greater wins.
+
+    levels holds every magnitude, by frequency step and Walsh index.
+    """
     chip_i = np.array([c[0] for c in chips_iq], dtype=np.int64)
     chip_q = np.array([c[1] for c in chips_iq], dtype=np.int64)
     reference_points = 13 * np.arange(header.CHIPS, dtype=np.int64) + 40
     best_magnitude = -1
-    best_frequency = 0
+    best_step = 0
     best_index = 0
     stage_a = stage_b = None
-    for frequency in frequencies:
+    levels = []
+    for step, frequency in enumerate(frequencies):
         rot_i, rot_q = rotate(chip_i, chip_q, -(frequency * reference_points))
         values = [(int(i), int(q)) for i, q in zip(rot_i, rot_q)]
         stage_a = radix4_stage(values, 0)
         stage_b = radix4_stage(stage_a, 1)
         stage_c = radix4_stage(stage_b, 2)
+        levels.append([magnitude(value) for value in stage_c])
         for index in STAGE_C_ORDER:
-            level = magnitude(stage_c[index])
-            if level > best_magnitude:
-                best_magnitude = level
-                best_frequency = frequency
+            if levels[step][index] > best_magnitude:
+                best_magnitude = levels[step][index]
+                best_step = step
                 best_index = index
-    return {"frequency": best_frequency, "index": best_index, "stage_a": stage_a, "stage_b": stage_b}
+    return {"frequency": frequencies[best_step], "step": best_step, "index": best_index, "levels": levels,
+            "stage_a": stage_a, "stage_b": stage_b}
+
+
+def paired_midpoint(frequencies, levels):
+    """F1, the midpoint of the step pair with the largest v(s-1, i)^2 + v(s, i)^2."""
+    best_figure = -1
+    best_step = 1
+    for step in range(1, len(frequencies)):
+        for index in STAGE_C_ORDER:
+            figure = stored_level(levels[step - 1][index]) ** 2 + stored_level(levels[step][index]) ** 2
+            if figure > best_figure:
+                best_figure = figure
+                best_step = step
+    return (frequencies[best_step - 1] + frequencies[best_step]) // 2
+
+
+def refinement(search_result):
+    """Correction c from the winner's stored magnitudes at the fine steps either side."""
+    step = search_result["step"]
+    if step == 0 or step == len(search_result["levels"]) - 1:
+        return 0
+    column = [stored_level(levels[search_result["index"]]) for levels in search_result["levels"]]
+    return parabola_step(column[step - 1], column[step], column[step + 1], 8)
 
 
 def log_figure(value):
@@ -243,16 +294,23 @@ def polarity_phase_and_mer(rails_i, rails_q, offset, frequency, index):
             "power": power, "phase": cordic_phase(sum_i, sum_q), "mer": mer}
 
 
-def estimate(rails_i, rails_q, offset, coarse_freq):
+def estimate(rails_i, rails_q, offset, coarse_freq, search="release-1.1"):
+    check_search(search)
     chips_iq = chip_sums(rails_i, rails_q, offset, coarse_freq)
     first = transform_search(chips_iq, COARSE_SEARCH)
-    second = transform_search(chips_iq, [first["frequency"] + step for step in FINE_SEARCH])
-    frequency = coarse_freq + second["frequency"]
+    if search == "release-1.0":
+        centre = first["frequency"]
+    else:
+        centre = paired_midpoint(COARSE_SEARCH, first["levels"])
+    second = transform_search(chips_iq, [centre + step for step in FINE_SEARCH])
+    correction = 0 if search == "release-1.0" else refinement(second)
+
+    frequency = coarse_freq + second["frequency"] + correction
     pilots_result = polarity_phase_and_mer(rails_i, rails_q, offset, frequency, second["index"])
     modcod = ((second["index"] & 63) << 1) | pilots_result["polarity"]
     return {"known_sum": pilots_result["known_sum"], "chip_sums": chips_iq, "modcod": modcod,
             "freq": frequency, "phase": pilots_result["phase"], "mer": pilots_result["mer"],
-            "search_freq": (first["frequency"], second["frequency"]),
+            "search_freq": (centre, second["frequency"]), "correction": correction,
             "stage_a": second["stage_a"], "stage_b": second["stage_b"]}
 
 
@@ -260,7 +318,7 @@ def pack_pair(value):
     return ((value[0] & 0xFFFF) << 16) | (value[1] & 0xFFFF)
 
 
-def process_window(window, threshold=28, est_enable=True, datapaths=16):
+def process_window(window, threshold=28, est_enable=True, datapaths=16, search="release-1.1"):
     """Everything the lane computes for one granted window.
 
     threshold is the one in force (the context's when non-zero, else
@@ -274,7 +332,7 @@ def process_window(window, threshold=28, est_enable=True, datapaths=16):
     scores = sweep(rails_i, rails_q)
     best, best_address, second, total = pick_peak(scores)
     lock = best * 8192 > threshold * total
-    delta = interpolate(scores, best_address)
+    delta = interpolate(scores, best_address, search)
     best_hyp = best_address // OFFSETS
     best_offset = best_address % OFFSETS
     coarse_freq = hypothesis_frequency(best_hyp) + 10 * delta
@@ -283,13 +341,14 @@ def process_window(window, threshold=28, est_enable=True, datapaths=16):
               "best_offset": best_offset, "best_hyp": best_hyp, "map_sum": total,
               "lock": bool(lock), "delta": delta, "coarse_freq": coarse_freq,
               "est_done": False, "chip_sums": None, "known_sum": None,
-              "modcod": 0, "freq": 0, "phase": 0, "mer": 0, "search_freq": None}
+              "modcod": 0, "freq": 0, "phase": 0, "mer": 0, "search_freq": None, "correction": 0}
     map_words = list(scores)
 
     if lock and est_enable:
-        estimate_result = estimate(rails_i, rails_q, best_offset, coarse_freq)
+        estimate_result = estimate(rails_i, rails_q, best_offset, coarse_freq, search)
         result.update({key: estimate_result[key] for key in
-                       ("chip_sums", "known_sum", "modcod", "freq", "phase", "mer", "search_freq")})
+                       ("chip_sums", "known_sum", "modcod", "freq", "phase", "mer", "search_freq",
+                        "correction")})
         result["est_done"] = True
         for chip, value in enumerate(estimate_result["chip_sums"]):
             map_words[chip] = pack_pair(value)

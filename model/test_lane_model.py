@@ -154,5 +154,99 @@ class BenchCases(unittest.TestCase):
         self.assertEqual(result["mer"], lane_model.MER_MIN)
 
 
+class ReleaseSearch(unittest.TestCase):
+
+    @staticmethod
+    def scores_with_peak(hyp, below, centre, above):
+        scores = [0] * (lane_model.HYPOTHESES * lane_model.OFFSETS)
+        address = hyp * lane_model.OFFSETS + 5
+        scores[address] = centre
+        if hyp > 0:
+            scores[address - lane_model.OFFSETS] = below
+        if hyp < lane_model.HYPOTHESES - 1:
+            scores[address + lane_model.OFFSETS] = above
+        return scores, address
+
+    @staticmethod
+    def fine_result(step, column):
+        levels = [[0] * 64 for _ in lane_model.FINE_SEARCH]
+        for position, level in enumerate(column):
+            levels[position][37] = level
+        return {"step": step, "index": 37, "levels": levels}
+
+    def test_edge_interpolation_at_first_hypothesis(self):
+        scores, address = self.scores_with_peak(0, 0, 1000, 600)
+        self.assertEqual(lane_model.interpolate(scores, address), 54)
+        self.assertEqual(lane_model.interpolate(scores, address, search="release-1.0"), 0)
+
+    def test_edge_interpolation_at_last_hypothesis(self):
+        scores, address = self.scores_with_peak(7, 600, 1000, 0)
+        self.assertEqual(lane_model.interpolate(scores, address), -54)
+        self.assertEqual(lane_model.interpolate(scores, address, search="release-1.0"), 0)
+        scores, address = self.scores_with_peak(7, 1000, 1000, 0)
+        self.assertEqual(lane_model.interpolate(scores, address), -128)
+
+    def test_interpolation_inside_is_unchanged(self):
+        scores, address = self.scores_with_peak(3, 700, 1000, 400)
+        self.assertEqual(lane_model.interpolate(scores, address), -42)
+        self.assertEqual(lane_model.interpolate(scores, address, search="release-1.0"), -42)
+
+    def test_stored_level_keeps_bits_14_to_3(self):
+        levels = [0, 7, 8, 4095, 4096, 20200, 32767]
+        self.assertEqual([lane_model.stored_level(level) for level in levels], [0, 0, 1, 511, 512, 2525, 4095])
+        with self.assertRaises(ValueError):
+            lane_model.stored_level(32768)
+
+    def test_stage_c_magnitude_bound(self):
+        # a noise-free header at full scale gives the largest magnitudes
+        window = header.make_window(9, 0.0, 0.125, 60.0, 0x46, 3, 400)
+        result = lane_model.process_window(window)
+        self.assertEqual(result["modcod"], 0x46)
+        self.assertEqual(result["search_freq"][0] % 64, 32)
+
+    def test_paired_figure_tie_goes_to_first_pair(self):
+        levels = [[0] * 64 for _ in lane_model.COARSE_SEARCH]
+        self.assertEqual(lane_model.paired_midpoint(lane_model.COARSE_SEARCH, levels), -1248)
+
+        # 4096 at s = -3 and 4096 at s = 5 store 512 each, so the pairs tie
+        levels[17][9] = 4096
+        levels[25][40] = 4096
+        self.assertEqual(lane_model.paired_midpoint(lane_model.COARSE_SEARCH, levels), -224)
+        levels[25][40] = 4104
+        self.assertEqual(lane_model.paired_midpoint(lane_model.COARSE_SEARCH, levels), 288)
+        levels[26][40] = 8
+        self.assertEqual(lane_model.paired_midpoint(lane_model.COARSE_SEARCH, levels), 352)
+
+    def test_refinement(self):
+        result = self.fine_result(4, [0, 0, 0, 800, 960, 880, 0, 0, 0, 0, 0])
+        self.assertEqual(lane_model.refinement(result), 2)
+        result = self.fine_result(4, [0, 0, 0, 880, 960, 800, 0, 0, 0, 0, 0])
+        self.assertEqual(lane_model.refinement(result), -2)
+        result = self.fine_result(4, [0, 0, 0, 0, 960, 960, 0, 0, 0, 0, 0])
+        self.assertEqual(lane_model.refinement(result), 8)
+
+    def test_refinement_zero_at_outer_fine_steps(self):
+        self.assertEqual(lane_model.refinement(self.fine_result(0, [960, 880] + [0] * 9)), 0)
+        self.assertEqual(lane_model.refinement(self.fine_result(10, [0] * 9 + [880, 960])), 0)
+
+    def test_refinement_zero_when_flat(self):
+        self.assertEqual(lane_model.refinement(self.fine_result(5, [0] * 4 + [960] * 3 + [0] * 4)), 0)
+        self.assertEqual(lane_model.refinement(self.fine_result(5, [0] * 4 + [5000, 5000, 5000] + [0] * 4)), 0)
+
+    def test_frequency_adds_the_correction(self):
+        window = header.make_window(21, 2300 / UNITS, 0.7, 0.0, 0x4B, 12)
+        result = lane_model.process_window(window)
+        first, fine = result["search_freq"]
+        self.assertEqual(first % 64, 32)
+        self.assertIn(fine - first, lane_model.FINE_SEARCH)
+        self.assertLessEqual(abs(result["correction"]), 8)
+        self.assertEqual(result["freq"], result["coarse_freq"] + fine + result["correction"])
+        self.assertEqual(result["modcod"], 0x4B)
+
+    def test_unknown_search_is_refused(self):
+        with self.assertRaises(ValueError):
+            lane_model.interpolate([0] * 512, 0, search="release-2")
+
+
 if __name__ == "__main__":
     unittest.main()
