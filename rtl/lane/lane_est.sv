@@ -1,9 +1,12 @@
 // Estimator for a locked window. A first pass forms the 64 chip sums of the
 // header, and a two-stage frequency search then derotates them at 41 coarse
 // and 11 fine frequencies, running a three-stage Walsh-Hadamard transform
-// through the score map at each. A pilot pass at the winning frequency gives
-// the known-part and codeword sums that decide the polarity, and the phase and
-// MER are finished on a shift-add accumulator and a CORDIC.
+// through the score map at each. The coarse stage scores every index by its
+// energy at two adjacent steps and centres the fine stage on the best pair,
+// and a parabola through the fine winner's neighbours refines its frequency.
+// A pilot pass at that frequency gives the known-part and codeword sums that
+// decide the polarity, and the phase and MER are finished on a shift-add
+// accumulator and a CORDIC.
 module lane_est (
   input  logic               clk,
   input  logic               rst_n,
@@ -65,7 +68,8 @@ module lane_est (
   localparam logic [9:0]  CHIP_SYMBOLS = 10'd832;
   localparam logic [9:0]  HEADER_SYMBOLS = 10'd900;
   localparam logic [9:0]  LAST_STEP_CYCLE = 10'd327;
-  localparam logic [9:0]  LAST_DRAIN_CYCLE = 10'd11;
+  localparam logic [9:0]  LAST_DRAIN_CYCLE = 10'd14;
+  localparam logic [9:0]  LAST_REFINE_CYCLE = 10'd19;
   localparam logic [5:0]  LAST_COARSE_STEP = 6'd40;
   localparam logic [5:0]  LAST_FINE_STEP = 6'd10;
   localparam logic [18:0] PILOT_COUNT = 19'd900;
@@ -78,15 +82,17 @@ module lane_est (
   localparam logic [14:0] SCRAMBLER_CHIPS = 15'h1136;
 
   // Frequencies are counted in steps t of 16 units. The search starts at
-  // t = -80 and the fine stage at t = F1 - 5, reached from t = -85 in coarse
-  // steps. Each step of t lowers the start phase by 640 (5 x 128) and the
-  // increment by 208.
+  // t = -80, and the first pair of coarse steps has its midpoint at t = -78.
+  // The fine stage starts at t = F1 - 5, and as every pair midpoint F1 is
+  // 2 mod 4, it is reached from t = -83 in coarse steps. Each step of t
+  // lowers the start phase by 640 (5 x 128) and the increment by 208.
   localparam logic signed [7:0] COARSE_FIRST = -8'sd80;
-  localparam logic signed [7:0] RETUNE_FIRST = -8'sd85;
+  localparam logic signed [7:0] PAIR_FIRST = -8'sd78;
+  localparam logic signed [7:0] RETUNE_FIRST = -8'sd83;
   localparam logic [8:0]  COARSE_FIRST_PHASE = 9'd400;
-  localparam logic [8:0]  RETUNE_FIRST_PHASE = 9'd425;
+  localparam logic [8:0]  RETUNE_FIRST_PHASE = 9'd415;
   localparam logic [15:0] COARSE_FIRST_INCREMENT = 16'd16640;
-  localparam logic [15:0] RETUNE_FIRST_INCREMENT = 16'd17680;
+  localparam logic [15:0] RETUNE_FIRST_INCREMENT = 16'd17264;
   localparam logic [8:0]  COARSE_PHASE_STEP = 9'd20;
   localparam logic [8:0]  FINE_PHASE_STEP = 9'd5;
   localparam logic [15:0] COARSE_INCREMENT_STEP = 16'hFCC0;
@@ -487,7 +493,7 @@ module lane_est (
     end
   end
 
-  // magnitude and best coefficient of the stage
+  // magnitude of each stage C output
   logic              y_valid;
   logic [14:0]       y_abs_i;
   logic [14:0]       y_abs_q;
@@ -497,27 +503,12 @@ module lane_est (
   logic [14:0]       larger;
   logic [12:0]       quarter;
   logic [15:0]       mag;
-  logic [5:0]        result_count;
-  logic signed [7:0] frequency_index;
-  logic [15:0]       best_mag;
-  logic [5:0]        best_index;
-  logic signed [7:0] best_frequency;
-  logic              stage_start;
 
   assign abs_i = 15'(out_i[15] ? -out_i : out_i);
   assign abs_q = 15'(out_q[15] ? -out_q : out_q);
   assign larger = y_i_larger ? y_abs_i : y_abs_q;
   assign quarter = y_i_larger ? y_abs_q[14:2] : y_abs_i[14:2];
   assign mag = 16'(larger) + 16'(quarter) + 16'(quarter[12:1]);
-  assign stage_start = (mode.chips & pass_last) | ((state == RETUNE) & (frequency_index + 8'sd5 == best_frequency));
-
-  always_ff @(posedge gated_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      y_valid <= 1'b0;
-    end else begin
-      y_valid <= drain;
-    end
-  end
 
   always_ff @(posedge gated_clk) begin
     y_abs_i <= abs_i;
@@ -525,10 +516,91 @@ module lane_est (
     y_i_larger <= (abs_i >= abs_q);
   end
 
-  // The frequency index follows the coefficients: it advances when the last
-  // coefficient of a step has been compared, and steps the fine stage's
-  // start while the search is idle. A zero best at the first frequency and
-  // index 0 stands for the first coefficient until a larger one arrives.
+  // level store and paired figure
+  logic              level_valid;
+  logic              square_valid;
+  logic              figure_valid;
+  logic [15:0]       level_mag;
+  logic [11:0]       level;
+  logic [11:0]       earlier_level;
+  logic              store_clk;
+  logic [63:0][11:0] store;
+  logic [22:0]       square_now;
+  logic [22:0]       square_earlier;
+  logic [1:0][11:0]  paired_level;
+  logic [23:0]       figure;
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      y_valid <= 1'b0;
+      level_valid <= 1'b0;
+      square_valid <= 1'b0;
+      figure_valid <= 1'b0;
+    end else begin
+      y_valid <= drain;
+      level_valid <= y_valid;
+      square_valid <= level_valid;
+      figure_valid <= square_valid;
+    end
+  end
+
+  assign earlier_level = store[63];
+
+  // The last step's 64 levels are kept in flip-flops, because the score map
+  // is busy in 320 of the 328 cycles of a step. Their own clock gate opens
+  // only for a shift, which saves the hold mux of 768 flip-flops.
+  clock_gate u_store_cg (
+    .clk         (clk),
+    .enable      (level_valid),
+    .test_enable (test_mode),
+    .gated_clk   (store_clk)
+  );
+
+  always_ff @(posedge store_clk) begin
+    store <= {store[62:0], level};
+  end
+
+  // A chip sum is at most 2,353 in magnitude, so a level stays below 2,525,
+  // its square fits 23 bits and the figure 24. The fine stage passes its
+  // magnitude through the squarers' registers, so that both stages compare
+  // at the same point of the pipeline.
+  always_ff @(posedge gated_clk) begin
+    level_mag <= mag;
+    level <= mag[14:3];
+    paired_level <= {paired_level[0], earlier_level};
+    if (fine) begin
+      square_now <= 23'(level_mag);
+      square_earlier <= '0;
+    end else begin
+      square_now <= 23'(level * level);
+      square_earlier <= 23'(earlier_level * earlier_level);
+    end
+    figure <= 24'(square_now) + 24'(square_earlier);
+  end
+
+  // best figure of the stage
+  logic [5:0]        result_count;
+  logic [5:0]        result_index;
+  logic signed [7:0] frequency_index;
+  logic              later_step;
+  logic              take_best;
+  logic [23:0]       best_figure;
+  logic [5:0]        best_index;
+  logic signed [7:0] best_frequency;
+  logic              best_inner;
+  logic              plus_pending;
+  logic [11:0]       level_minus;
+  logic [11:0]       level_plus;
+  logic              stage_start;
+
+  assign result_index = {result_count[1:0], result_count[5:2]};
+  assign take_best = figure_valid & (fine | later_step) & (figure > best_figure);
+  assign stage_start = (mode.chips & pass_last) | ((state == RETUNE) & (frequency_index + 8'sd5 == best_frequency));
+
+  // The frequency index follows the figures: it advances when the last
+  // figure of a step has been compared, and steps the fine stage's start
+  // while the search is idle. A zero best at the first frequency or pair and
+  // index 0 stands for the first figure until a larger one arrives.
   always_ff @(posedge gated_clk) begin
     if (mode.chips) begin
       result_count <= '0;
@@ -537,7 +609,7 @@ module lane_est (
       frequency_index <= RETUNE_FIRST;
     end else if (state == RETUNE && !stage_start) begin
       frequency_index <= frequency_index + 8'sd4;
-    end else if (y_valid) begin
+    end else if (figure_valid) begin
       result_count <= result_count + 6'd1;
       if (result_count == 6'd63) begin
         frequency_index <= frequency_index + (fine ? 8'sd1 : 8'sd4);
@@ -545,13 +617,79 @@ module lane_est (
     end
 
     if (stage_start) begin
-      best_mag <= '0;
+      later_step <= 1'b0;
+    end else if (figure_valid && result_count == 6'd63) begin
+      later_step <= 1'b1;
+    end
+  end
+
+  // A coarse best records its pair's midpoint. A fine best takes m- from
+  // the store and waits for m+, its index's level one step later, which
+  // never arrives for the last step.
+  always_ff @(posedge gated_clk) begin
+    if (stage_start) begin
+      best_figure <= '0;
       best_index <= '0;
-      best_frequency <= mode.chips ? COARSE_FIRST : frequency_index;
-    end else if (y_valid && mag > best_mag) begin
-      best_mag <= mag;
-      best_index <= {result_count[1:0], result_count[5:2]};
-      best_frequency <= frequency_index;
+      best_frequency <= mode.chips ? PAIR_FIRST : frequency_index;
+      best_inner <= 1'b0;
+      plus_pending <= 1'b0;
+    end else if (take_best) begin
+      best_figure <= figure;
+      best_index <= result_index;
+      best_frequency <= fine ? frequency_index : frequency_index - 8'sd2;
+      best_inner <= later_step;
+      plus_pending <= 1'b1;
+      level_minus <= paired_level[1];
+    end else if (figure_valid && plus_pending && result_index == best_index) begin
+      plus_pending <= 1'b0;
+      level_plus <= figure[14:3];
+    end
+  end
+
+  // Refinement c = 8 (m+ - m-) / (2 m0 - m- - m+), divided as magnitudes on
+  // a restoring divider, one quotient bit a cycle. As m0 is at least m- and
+  // m+, the quotient is 0 to 8 and the remainder stays below twice the
+  // divisor. A zero divisor comes only with m+ = m-, which gives c = 0
+  // without the quotient.
+  logic [11:0]        level_best;
+  logic [12:0]        curvature;
+  logic signed [12:0] slope;
+  logic               refine_load;
+  logic               refine_step;
+  logic [13:0]        remainder;
+  logic [12:0]        divisor;
+  logic [14:0]        trial;
+  logic [3:0]         quotient;
+  logic               refine_negative;
+  logic               refine_apply;
+  logic signed [4:0]  correction;
+
+  assign level_best = best_figure[14:3];
+  assign curvature = {level_best, 1'b0} - 13'(level_minus) - 13'(level_plus);
+  assign slope = $signed({1'b0, level_plus}) - $signed({1'b0, level_minus});
+  assign refine_load = (state == SEARCH_END) & fine & (count == LAST_DRAIN_CYCLE);
+  assign refine_step = (state == SEARCH_END) & fine & (count > LAST_DRAIN_CYCLE) & (count < LAST_REFINE_CYCLE);
+  assign trial = {1'b0, remainder} - {2'b00, divisor};
+
+  always_ff @(posedge gated_clk) begin
+    if (refine_load) begin
+      remainder <= 14'(slope[12] ? -slope : slope);
+      divisor <= curvature;
+      refine_negative <= slope[12];
+      refine_apply <= best_inner & ~plus_pending & (slope != 13'sd0);
+    end else if (refine_step) begin
+      quotient <= {quotient[2:0], ~trial[14]};
+      remainder <= 14'({trial[14] ? remainder : trial[13:0], 1'b0});
+    end
+  end
+
+  always_comb begin
+    if (!refine_apply) begin
+      correction = 5'sd0;
+    end else if (refine_negative) begin
+      correction = -$signed({1'b0, quotient});
+    end else begin
+      correction = $signed({1'b0, quotient});
     end
   end
 
@@ -682,14 +820,14 @@ module lane_est (
           state_next = SEARCH_END;
         end
       end
-      // wait for the last coefficients to be compared
+      // wait for the last figures to be compared, then refine after the
+      // fine stage
       SEARCH_END: begin
-        if (count == LAST_DRAIN_CYCLE) begin
-          if (fine) begin
-            state_next = PILOT_SETUP;
-          end else begin
-            state_next = RETUNE;
-          end
+        if (!fine && count == LAST_DRAIN_CYCLE) begin
+          state_next = RETUNE;
+        end
+        if (fine && count == LAST_REFINE_CYCLE) begin
+          state_next = PILOT_SETUP;
         end
       end
       RETUNE: begin
@@ -812,12 +950,13 @@ module lane_est (
 
         SEARCH_END: begin
           count <= count + 10'd1;
-          if (count == LAST_DRAIN_CYCLE) begin
+          if (!fine && count == LAST_DRAIN_CYCLE) begin
             count <= '0;
-            if (fine) begin
-              freq <= {coarse_freq[15:4] + 12'(best_frequency), coarse_freq[3:0]};
-              modcod[6:1] <= best_index;
-            end
+          end
+          if (fine && count == LAST_REFINE_CYCLE) begin
+            count <= '0;
+            freq <= {coarse_freq[15:4] + 12'(best_frequency), coarse_freq[3:0]} + 16'(correction);
+            modcod[6:1] <= best_index;
           end
         end
 

@@ -2,8 +2,9 @@
 // second-best score, the best address and the sum of all scores. After start
 // one sequential restoring divider first forms best * 8192 / sum and compares
 // the quotient with the threshold bit by bit. It then reads the two
-// neighbours of the best in frequency and divides 256 * max(X, Y) by X + Y,
-// with X = s0 - s- and Y = s0 - s+, which is 128 more than the interpolation
+// neighbours of the best in frequency, a missing one beyond hypothesis 0 or
+// 7 counting as a score of zero, and divides 256 * max(X, Y) by X + Y, with
+// X = s0 - s- and Y = s0 - s+, which is 128 more than the interpolation
 // quotient 128 * |s+ - s-| / (2 s0 - s- - s+) and needs no magnitude.
 module lane_peak (
   input  logic               clk,
@@ -75,6 +76,8 @@ module lane_peak (
   logic        less;
   logic        threshold_bit;
 
+  logic        edge_read;
+  logic [29:0] neighbour;
   logic [29:0] gap;
   logic        negative;
   logic        flat;
@@ -126,7 +129,7 @@ module lane_peak (
   // the sum is whole one cycle after the last write. After the lock
   // decision the register holds Y and then the divisor X + Y.
   assign total  = {total_high, total_low};
-  assign gap    = best - score_rdata[29:0];
+  assign gap    = best - neighbour;
   assign addend = running ? shifted[29:0] : score;
 
   always_ff @(posedge clk) begin
@@ -179,8 +182,13 @@ module lane_peak (
   end
 
   // neighbour reads
+  // The read beyond hypothesis 0 or 7 wraps to the other end of the map. Its
+  // data is replaced by zero, which takes the missing neighbour as a score of
+  // zero.
   assign score_req  = running && (step == LOCK_DECIDE || step == READ_PLUS);
   assign score_addr = !score_req ? 9'd0 : step == LOCK_DECIDE ? {best_hyp - 3'd1, best_offset} : {best_hyp + 3'd1, best_offset};
+  assign edge_read  = (load_x && best_hyp == 3'd0) || (load_y && best_hyp == 3'd7);
+  assign neighbour  = edge_read ? 30'd0 : score_rdata[29:0];
 
   // restoring divider
   // The remainder stays below the divisor, so a non-negative trial is
@@ -241,7 +249,7 @@ module lane_peak (
   // coarse frequency, quotient bits shifted in through the output register
   // The quotient q' of 256 * max / (X + Y) lies in 128 to 256, and the
   // interpolation is q' - 128, which is bit 8 over bits 6 to 0.
-  assign flat         = best_hyp == 3'd0 || best_hyp == 3'd7 || total == 39'd0;
+  assign flat         = total == 39'd0;
   assign delta        = flat ? 8'd0 : {coarse_freq[8], coarse_freq[6:0]};
   assign delta_scaled = {delta, 3'b000} + {2'b00, delta, 1'b0};
   assign bin_freq     = 16'(best_hyp) * 16'd2560 - 16'd8960;
