@@ -46,7 +46,8 @@
       "+test=polarity",
       "+test=scores",
       "+test=control",
-      "+test=reset"
+      "+test=reset",
+      "+test=modcod"
     ]
   },
   "spec": "doc/spec.rst",

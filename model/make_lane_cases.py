@@ -119,7 +119,30 @@ def windows():
          "text": "header symbols 448 to 513 at amplitude 1 on zeros, t0 41, +1026 units, phase 0.639, MODCOD 0x5E"},
         {"name": "cancelled_pilots", "window": cancelled_pilots_window((30, 11)), "truth": None,
          "text": "(30, 11) at position 3 and its cancelling pilot at position 0, num 0"},
+
+        # Release 1.0 decodes these wrong and release 1.1 right
+        signal("quarter_turn_a", 56, 3200.0, 0.953, -10, 0x59, 755996709),
+        signal("quarter_turn_b", 40, -5787.2, 0.025, -10, 0x2C, 1572165504),
+        signal("bit5_alias", 42, -128.0, 0.309, -10, 0x36, 1793333328),
+        signal("sidelobe_a", 57, -2560.0, 0.336, -10, 0x7D, 1635180868),
+        signal("sidelobe_b", 52, 2560.0, 0.299, -10, 0x63, 2067485999),
+        signal("outer_low", 55, -7380.2, 0.508, -10, 0x22, 593332068),
+        signal("outer_high", 35, 7649.8, 0.180, -10, 0x02, 270412749),
+        signal("outer_high_alias", 1, 8097.5, 0.159, -10, 0x1D, 819106264),
+        signal("between_steps", 1, 1160.0, 0.327, -10, 0x54, 1851858295),
+
+        # Corners of the release 1.1 search
+        {"name": "noise_fine_top", "window": header.noise_window(1002), "truth": None,
+         "text": "noise alone, rms 32, seed 1002"},
+        {"name": "noise_fine_bottom", "window": header.noise_window(1021), "truth": None,
+         "text": "noise alone, rms 32, seed 1021"},
+        dict(signal("flat_refinement", 11, -494.0, 0.54, 60, 0x21, 1298850152, rms=2.0), truth=None),
+        dict(signal("wide_levels", 1, 19.0, 0.875, 40, 0x15, 388442295, rms=250.0), truth=None),
     ]
+
+
+RELEASE_FIXES = ["quarter_turn_a", "quarter_turn_b", "bit5_alias", "sidelobe_a", "sidelobe_b", "outer_low",
+                 "outer_high", "outer_high_alias", "between_steps"]
 
 
 def threshold_edge(window):
@@ -186,6 +209,77 @@ def check_corners(window_list):
         raise ValueError("cancelled pilots: the MER must be the num-zero value")
 
 
+def fine_levels(result):
+    """Stage C magnitudes of the fine steps, by step and Walsh index, and the winning step."""
+    first, fine = result["search_freq"]
+    second = lane_model.transform_search(result["chip_sums"], [first + step for step in lane_model.FINE_SEARCH])
+    return second["levels"], (fine - first) // 16 + 5
+
+
+def check_search_corners(window_list):
+    """Raise if a window has lost the corner of the release 1.1 search that the modcod run relies on."""
+    index = {w["name"]: number for number, w in enumerate(window_list)}
+    top = len(lane_model.FINE_SEARCH) - 1
+
+    for name in RELEASE_FIXES:
+        item = window_list[index[name]]
+        result = lane_model.process_window(item["window"])
+        released = lane_model.process_window(item["window"], search="release-1.0")
+        if released["modcod"] == item["truth"]["modcod"] or outside_budget(result, item["truth"]):
+            raise ValueError(f"{name}: release 1.0 must decode it wrong and release 1.1 within the budget")
+
+    # Outer hypotheses: the neighbour read that wraps to the other end of
+    # the map would give another delta
+    for name, hyp in (("outer_low", 0), ("outer_high", lane_model.HYPOTHESES - 1)):
+        result = lane_model.process_window(window_list[index[name]]["window"])
+        scores = result["scores"]
+        offset = result["best_offset"]
+        wrapped = lane_model.parabola_step(scores[((hyp - 1) % 8) * lane_model.OFFSETS + offset],
+                                           result["best_score"],
+                                           scores[((hyp + 1) % 8) * lane_model.OFFSETS + offset], 128)
+        if result["best_hyp"] != hyp or result["delta"] == 0 or wrapped == result["delta"]:
+            raise ValueError(f"{name}: the best must be at hypothesis {hyp} and the wrapped neighbour must matter")
+
+    # Between steps: the carrier lies exactly at the midpoint F1 of two
+    # first-stage steps
+    item = window_list[index["between_steps"]]
+    result = lane_model.process_window(item["window"])
+    if item["truth"]["freq"] - result["coarse_freq"] != result["search_freq"][0]:
+        raise ValueError("between steps: the carrier must lie at F1 exactly")
+
+    # Fine winner at either end of the second stage: c is 0, where a
+    # missing neighbour taken as zero would move it
+    for name, step in (("noise_fine_top", top), ("noise_fine_bottom", 0)):
+        result = lane_model.process_window(window_list[index[name]]["window"], threshold=16)
+        levels, winner = fine_levels(result)
+        column = [lane_model.stored_level(level[result["modcod"] >> 1]) for level in levels]
+        below = column[winner - 1] if winner > 0 else 0
+        above = column[winner + 1] if winner < top else 0
+        moved = lane_model.parabola_step(below, column[winner], above, 8)
+        if winner != step or result["correction"] != 0 or moved == 0:
+            raise ValueError(f"{name}: the fine winner must be at step {step} with neighbours that would move c")
+
+    # Flat refinement: m-, m0 and m+ are equal and not zero, so D is 0
+    item = window_list[index["flat_refinement"]]
+    result = lane_model.process_window(item["window"])
+    levels, winner = fine_levels(result)
+    column = [lane_model.stored_level(level[result["modcod"] >> 1]) for level in levels]
+    if not 0 < winner < top or column[winner] == 0 or len(set(column[winner - 1:winner + 2])) != 1 \
+            or result["modcod"] != 0x21:
+        raise ValueError("flat refinement: m-, m0 and m+ must be equal and not zero")
+
+    # Wide levels: first-stage magnitudes reach bit 14, and a store of bits
+    # 11:3 saturated at 511 would move F1. paired_midpoint takes magnitudes,
+    # so the 9-bit values go in times 8.
+    item = window_list[index["wide_levels"]]
+    result = lane_model.process_window(item["window"])
+    first = lane_model.transform_search(result["chip_sums"], lane_model.COARSE_SEARCH)
+    narrow = [[min(level >> 3, 511) * 8 for level in levels] for levels in first["levels"]]
+    if max(max(levels) for levels in first["levels"]) < 1 << 14 or result["modcod"] != 0x15 \
+            or lane_model.paired_midpoint(lane_model.COARSE_SEARCH, narrow) == result["search_freq"][0]:
+        raise ValueError("wide levels: magnitudes must reach bit 14 and a 9-bit store must move F1")
+
+
 def entries(window_list):
     """(window index, threshold, est enable) of every expected result the bench uses."""
     index = {w["name"]: number for number, w in enumerate(window_list)}
@@ -202,6 +296,10 @@ def entries(window_list):
         ("single", 16, 1), ("single", 15, 1),
         ("rounding_piece", 28, 1), ("edge_piece", piece_edge, 1), ("edge_piece", piece_edge + 1, 1),
         ("cancelled_pilots", 28, 1),
+        ("quarter_turn_a", 28, 1), ("quarter_turn_b", 28, 1), ("bit5_alias", 28, 1), ("sidelobe_a", 28, 1),
+        ("sidelobe_b", 28, 1), ("outer_low", 28, 1), ("outer_high", 28, 1), ("outer_high_alias", 28, 1),
+        ("between_steps", 28, 1), ("noise_fine_top", 16, 1), ("noise_fine_bottom", 16, 1),
+        ("flat_refinement", 28, 1), ("wide_levels", 28, 1),
     ]
     return [(index[name], threshold, est) for name, threshold, est in plan]
 
@@ -220,6 +318,13 @@ def outside_budget(result, truth):
     return None
 
 
+def search_text(result):
+    if result["search_freq"] is None:
+        return "F1     - fine     - c  -"
+    first, fine = result["search_freq"]
+    return f"F1 {first:5d} fine {fine:5d} c {result['correction']:2d}"
+
+
 def header_comment(what):
     return [f"// {what}", f"// Generated by {COMMAND}. Do not edit."]
 
@@ -227,6 +332,7 @@ def header_comment(what):
 def main():
     window_list = windows()
     check_corners(window_list)
+    check_search_corners(window_list)
     plan = entries(window_list)
 
     window_lines = header_comment("Lane bench windows, 1,024 symbols each, I in bits 15:8")
@@ -267,9 +373,9 @@ def main():
         map_lines.extend(f"{word:08x}" for word in result["map_words"])
         table.append(f"  {number:2d} window {window_index:2d} threshold {threshold:5d} est {est}:"
                      f" lock {int(result['lock'])} offset {result['best_offset']:2d} hyp {result['best_hyp']}"
-                     f" delta {result['delta']:4d} MODCOD 0x{result['modcod']:02X} freq {result['freq']:6d}"
-                     f" phase {result['phase']:5d} MER {result['mer']:6d} best {result['best_score']}"
-                     f" second {result['second_score']} sum {result['map_sum']}")
+                     f" delta {result['delta']:4d} {search_text(result)} MODCOD 0x{result['modcod']:02X}"
+                     f" freq {result['freq']:6d} phase {result['phase']:5d} MER {result['mer']:6d}"
+                     f" best {result['best_score']} second {result['second_score']} sum {result['map_sum']}")
 
     os.makedirs(CASES, exist_ok=True)
     for name, lines in (("lane_windows.hex", window_lines), ("lane_expect.hex", expect_lines),

@@ -5,8 +5,8 @@
 module acq_lane_tb;
 
   // Case files
-  localparam int WINDOW_COUNT = 20;
-  localparam int ENTRY_COUNT = 28;
+  localparam int WINDOW_COUNT = 33;
+  localparam int ENTRY_COUNT = 41;
   localparam int ENTRY_WORDS = 16;
   localparam int WINDOW_LENGTH = 1024;
   localparam int MAP_WORDS = 512;
@@ -34,6 +34,19 @@ module acq_lane_tb;
   localparam int W_EDGE_PIECE = 17;
   localparam int W_ROUNDING_PIECE = 18;
   localparam int W_CANCELLED = 19;
+  localparam int W_QUARTER_TURN_A = 20;
+  localparam int W_QUARTER_TURN_B = 21;
+  localparam int W_BIT5_ALIAS = 22;
+  localparam int W_SIDELOBE_A = 23;
+  localparam int W_SIDELOBE_B = 24;
+  localparam int W_OUTER_LOW = 25;
+  localparam int W_OUTER_HIGH = 26;
+  localparam int W_OUTER_HIGH_ALIAS = 27;
+  localparam int W_BETWEEN_STEPS = 28;
+  localparam int W_NOISE_FINE_TOP = 29;
+  localparam int W_NOISE_FINE_BOTTOM = 30;
+  localparam int W_FLAT_REFINEMENT = 31;
+  localparam int W_WIDE_LEVELS = 32;
 
   // Entry fields in tests/cases/lane_expect.hex
   localparam int F_WINDOW = 0;
@@ -975,10 +988,15 @@ module acq_lane_tb;
     check_register(R_STATUS, expected_status(), "STATUS");
   endtask
 
-  // Reads of MAP_DATA, back to back, compared with the model's map
+  // Reads of MAP_DATA, back to back, compared with the model's map. A wrong
+  // map is one mismatch, so that the error limit still lets the next reports
+  // be seen.
   task automatic check_map(input int first, input int count, input int limit = CFG_LIMIT);
     logic [31:0] value;
     logic [31:0] expected;
+    int differ;
+    string first_difference;
+    differ = 0;
     cfg_write_register(R_MAP_ADDR, 32'(first));
     for (int n = 0; n < count; n++) begin
       cfg_access(1'b0, R_MAP_DATA, 32'd0, value, limit, n < count - 1);
@@ -986,11 +1004,17 @@ module acq_lane_tb;
         expected = map_data[map_entry * MAP_WORDS + int'(map_addr_copy)];
         map_words_checked++;
         if (value !== expected) begin
-          fail($sformatf("MAP_DATA at %0d after entry %0d: expected 0x%08x, actual 0x%08x", map_addr_copy,
-                         map_entry, expected, value));
+          if (differ == 0) begin
+            first_difference = $sformatf("at %0d expected 0x%08x, actual 0x%08x", map_addr_copy, expected, value);
+          end
+          differ++;
         end
       end
       map_addr_copy = map_addr_copy + 9'd1;
+    end
+    if (differ > 0) begin
+      fail($sformatf("MAP_DATA after entry %0d: %0d of %0d words differ, first %s", map_entry, differ, count,
+                     first_difference));
     end
     check_register(R_MAP_ADDR, {23'd0, map_addr_copy}, "MAP_ADDR after MAP_DATA reads");
   endtask
@@ -1377,6 +1401,35 @@ module acq_lane_tb;
     check_counters();
   endtask
 
+  // Search of release 1.1. The first nine windows are -10 dB headers that
+  // release 1.0 decodes wrong: quarter-turn and sidelobe aliases, bit 5, the
+  // outer hypotheses and a carrier exactly between two first-stage steps.
+  // The rest are its corners: the fine winner at either end of the second
+  // stage, m-, m0 and m+ equal, and magnitudes up to bit 14. Each map is read
+  // back whole before the next window is granted.
+  task automatic test_modcod();
+    int windows [13];
+    int thresholds [13];
+    windows = '{W_QUARTER_TURN_A, W_QUARTER_TURN_B, W_BIT5_ALIAS, W_SIDELOBE_A, W_SIDELOBE_B, W_OUTER_LOW,
+                W_OUTER_HIGH, W_OUTER_HIGH_ALIAS, W_BETWEEN_STEPS, W_NOISE_FINE_TOP, W_NOISE_FINE_BOTTOM,
+                W_FLAT_REFINEMENT, W_WIDE_LEVELS};
+    thresholds = '{0, 0, 28, 0, 0, 0, 28, 0, 0, 16, 16, 0, 0};
+    apply_reset(3);
+    gap_level = 1;
+    rpt_mode = 1;
+    ctx_delay_limit = 5;
+    read_datapaths();
+    for (int n = 0; n < 13; n++) begin
+      respond(1'b1, 0, thresholds[n]);
+      send(windows[n], 60 + n);
+      wait_until_reports(n + 1);
+      check_sweep();
+      check_map(0, MAP_WORDS);
+    end
+    check_counters();
+    check_status();
+  endtask
+
   // Capture, context and register behaviour
   task automatic test_control();
     int requests;
@@ -1682,6 +1735,7 @@ module acq_lane_tb;
       "scores": test_scores();
       "control": test_control();
       "reset": test_reset();
+      "modcod": test_modcod();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     repeat (2 * REQUEST_LIMIT) next_cycle();
