@@ -16,7 +16,7 @@ The sign-off command judges function, timing, layout and the levels, but four ta
      - ``stage_count_extra_register.v``
    * - ``channel-widths``
      - ``channel_widths.tcl``
-     - No channel beside a lane wider than 40 um, lane start utilization within 0.01 of 54%
+     - No channel beside a lane wider than 40 um, with the lane's utilization reported
      - ``channel_widths_wide_gap.tcl``
    * - ``four-state``
      - ``four_state.py``, ``four_state.sv``
@@ -38,12 +38,12 @@ The tag is not written to the capture buffers. It stays in the ingress registers
 
 The count is structural. Paths that run on through an SRAM, or leave a lane and come back through the top (the context loop), are not followed, because they carry data that has already been written. The check does not prove that a path is sensitized. It works on any netlist of the two levels, so the placed and final netlists can be counted too (``--top``, ``--lane``).
 
-Lane channels and start utilization
------------------------------------
+Lane channels and utilization
+-----------------------------
 
 ``channel_widths.tcl`` opens the top's placed database in OpenROAD. For each side of each lane it finds the nearest object beyond that side whose extent overlaps it, which is another lane, an SRAM macro of the corner, or an edge of the outline or the notch. The gap to it is the channel width. Every channel must be at most 40 um, and an overlap fails as well. The lane's pin edge faces the spine, which is about 120 um wide by design, so that side is printed but not held to the limit. Lanes in R0 have their pins on the west, lanes in R180 on the east.
 
-The script also sums the area of every instance on the lane's floorplan database over its core area and compares it with the specification's 54%, within 0.01. The figure after placement is printed for reference only.
+The script also sums the area of every instance on the lane's floorplan and placed databases over the core area and prints both beside the 54% that sized the outline at freeze. It holds neither, since the floorplan check holds the frozen outline and a ceiling of 65% at the start.
 
 The corner's standard cells are not obstacles, and nothing is said about the routing inside a channel. The target starts no flow stage. It reads the placed databases that the flow last wrote, because the goal of a make run decides which lane views the top is built with.
 
@@ -88,6 +88,53 @@ Lane clocks and views
 ``clock_structure.tcl`` times the same flat chip in ``func`` and reports, for each lane, the slew and the clock arrival at its ``clk`` pin, the arrival at its registers from that pin, and the skew between the lane's port registers and the top registers they exchange data with. It fails on a missing database or netlist, a netlist older than its database, a lane whose ``clk`` pin has no clock, or a lane without paths to the top. Its bad case disconnects ``u_lane2/clk`` (``make clock-structure-case``).
 
 ``lane_ports.tcl`` compares the lane's Liberty views with the flat chip, port by port and lane by lane, at slow and fast: the views' clock-to-output delay, or setup and hold at an input, as the top's own timing reads them, against the same figure through the lane's netlist and parasitics. It only reports, and fails on a missing input (``make lane-ports``).
+
+OpenSTA warnings in the flat sessions
+-------------------------------------
+
+In run top-debts a session of ``clock-structure`` on the routed release 1.0 build printed 1,367 warnings, and one of ``flat-timing`` (``func``, slow) 1,376. Nearly all of them came from the annotation check in ``flat_design.tcl``. ``report_parasitic_annotation -report_unannotated`` lists 681 drivers, two unused top ports (``apb_paddr[0]`` and ``apb_paddr[1]``) and 679 output pins of the clock tree's dummy loads (``clkload*``, buffers and inverters whose output is left open), 83 in the top and 149 in each lane. For an open pin ``get_nets -of_objects`` returns the string ``NULL`` and not an empty list, so the procedure ``loaded`` went on to ask ``NULL`` for its pins (``Warning 101: object 'NULL' not found``) and for its ports (``Warning 361: net 'NULL' not found``). The count came out at -1 and the driver was correctly taken as unloaded, so no figure depended on it. ``loaded`` now returns at once for ``NULL``. The reports of both corners of ``clock-structure`` and of ``flat-timing`` in ``func`` at slow were the same, byte for byte, with and without the change.
+
+Nine warnings remain in every session, and both kinds are expected.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Warning
+     - Count
+     - Cause
+   * - 1655, ``sym_ready not connected to net u_laneN/sym_ready``
+     - 2 per lane
+     - The top leaves each lane's ``sym_ready`` output open, so the port node of that net in the lane's SPEF has no pin to attach to in the flat netlist. The buffer that drives it is annotated, and the net has no load.
+   * - 1010, ``No common period was found between clocks clk and pclk``
+     - 1 or more
+     - 8.695 ns and 20 ns have no common multiple within OpenSTA's limit. Every path between the two clocks is bounded by ``set_max_delay -ignore_clock_latency`` and has no hold check, so the default relation is not used.
+
+Report stamp bench
+------------------
+
+The scheduler adds ``INTERVAL`` to a record's stamp in registers ahead of the write to ``u_ctx`` (Dacnis-ACQ design review, row C1). This is correct only if the stamp, ``rec_beats[79:32]`` in ``top_rpt``'s holding register, is final one edge before ``rec_valid`` rises and holds until the record is released. The sign-off's design check refuses a checker bound inside the design, so ``tb/top_stamp_tb.sv`` tests ``top_rpt`` and ``top_sched`` on their own, with ``sram_512x64`` and the kit's SRAM model read from ``$PDK_ROOT``. ``make bench-stamp`` builds it in Verilator with ``--assert`` and runs it at three seeds.
+
+The bench drives the four report buses with six-beat records, holds ``rpt_valid`` from the first beat to the last as the interface requires, and plays the statistics and the log with ``stats_done`` and ``log_done`` after random delays of up to 40 cycles. Context requests on all four lanes keep the scheduler busy, so that records wait. Stamps are drawn near the carry out of bit 23 and near the wrap at 2^48, and ``INTERVAL`` changes about once every 24 cycles to values near the same carries. Every context is written by software with its enable and threshold bits before the first record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Fails with
+   * - ``stamp_held``, a concurrent assertion, ``rec_valid |-> $stable(rec_beats[79:32])``
+     - ``stamp changed while the record waits in top_rpt``
+   * - The record in the holding register equals the six beats its lane sent
+     - ``lane N record ..., sent ...``
+   * - A record is released only after ``sched_done``, ``stats_done`` and ``log_done``
+     - ``record released without ...``
+   * - The due time read back by software is the stamp plus one ``INTERVAL`` value held from the cycle before ``rec_valid`` rose to ``sched_done``, and bits 63 and 61:48 are as software wrote them
+     - ``context N: due time ...``
+   * - Every context request gets a response within 200 cycles, every software access an acknowledge within 400
+     - ``no context response``, ``not acknowledged``
+
+The window of accepted ``INTERVAL`` values is wider than the rule in the specification (the cycle before the pick), because the pick is not visible at the ports. In about three quarters of the records ``INTERVAL`` is steady over the whole wait, and there the due time is checked exactly. A run passes when its last lines are the figures and ``stamp bench: pass``, its exit status is 0 and it printed no ``ERROR``. A failed build, a crash, a watchdog of 100 cycles per record, a missing ``verilator`` or a run longer than ``STAMP_SECONDS`` (120 s) all fail the target.
+
+The bad case, ``make bench-stamp-case``, edits a copy of ``top_rpt.sv`` in the build folder with ``tests/cases/bench_stamp_last_beat.sed``. The low word of the stamp then trades places with the last beat in the holding register, so it changes at the edge that raises ``rec_valid``. The target passes only when the bench fails with the assertion's message, and fails when the edit no longer applies.
 
 Symbol-port pin order
 ---------------------
@@ -134,7 +181,7 @@ Run closure-3 (``make signoff`` from a clean checkout, commit 3c6e7d4 with 5a026
      - +0.558 (``u_lane0``)
      - +0.244 (``u_lane0``)
 
-``clock-structure`` passes at both corners. At slow the top's clock reaches the lanes' ``clk`` pins at 1.827 to 1.867 ns with 0.515 to 0.567 ns of slew, and the lanes' registers 1.749 to 1.763 ns after their pins; at fast, 0.849 to 0.880 ns with 0.273 to 0.318 ns, and 0.754 to 0.763 ns. ``lane-ports`` is summed up in the closure record (run record: closure of both levels). Each session of ``clock-structure`` also prints 661 OpenSTA warnings (``object 'NULL' not found``). By reading the script, they come from asking a top-level port among the start and end points of a lane pin's fan-in and fan-out for its cell; a port is not a register, and the script passes over it. This was not confirmed by a run with the warnings traced.
+``clock-structure`` passes at both corners. At slow the top's clock reaches the lanes' ``clk`` pins at 1.827 to 1.867 ns with 0.515 to 0.567 ns of slew, and the lanes' registers 1.749 to 1.763 ns after their pins; at fast, 0.849 to 0.880 ns with 0.273 to 0.318 ns, and 0.754 to 0.763 ns. ``lane-ports`` is summed up in the closure record (run record: closure of both levels). Each session of ``clock-structure`` also printed 661 OpenSTA warnings (``object 'NULL' not found``), which are traced under OpenSTA warnings in the flat sessions above.
 
 The paragraphs below record the first run, on placed stand-ins.
 

@@ -152,7 +152,7 @@ The hub routes are measured on the top floorplan from the east end of the hub ch
 
 The estimate holds only where the top buffers its long wires, so the top's electrical repair buffers every wire longer than 800 um, and flat timing of the assembled chip then checks every lane instance against its real route. In run closure-3 the worst setup slack through each lane at the slow corner was +1.052 ns (lane 0), +0.774 ns (lane 1, to ``scan_out[4]``), +1.253 ns (lane 2) and +1.411 ns (lane 3), so the far lane meets its budget with the same margin as the near ones.
 
-The reset reaches all 2,518 flops of the lane through the lane's own buffer tree, which takes about 3 ns at placement. Its outside delay is 1.05 x (0.41 + 1.6 x 1.25 + 0.3) = 2.9 ns, so it gets 3.5 ns and the lane keeps 4.9 ns for its tree and the recovery check.
+The reset reaches all 3,466 flops of the lane through the lane's own buffer tree, which takes about 3 ns at placement. Its outside delay is 1.05 x (0.41 + 1.6 x 1.25 + 0.3) = 2.9 ns, so it gets 3.5 ns and the lane keeps 4.9 ns for its tree and the recovery check.
 
 ``scan_en`` and ``test_mode`` are held by case analysis in both modes. ``scan_in`` and ``scan_out`` get the hub budget in ``func``, which binds the first and last flop of each chain once the chains are stitched. In ``shift`` every lane port has 10 ns of the 40 ns clock, as at the top.
 
@@ -161,25 +161,31 @@ Every minimum delay is zero, so each lane port meets hold on its own with no hel
 Lane floorplan
 --------------
 
-The lane is sized from its first synthesis at the specification's start utilization of 54%. Its cell area counts every flop as a scan flop and leaves out the buffers that mapping adds, since the flow removes those before placement.
+The lane was sized from its first synthesis at the specification's start utilization of 54%, and its outline is frozen since release 1.0, because the top's floorplan, its pin order and the lane budgets all depend on it. Its cell area counts every flop as a scan flop and leaves out the buffers that mapping adds, since the flow removes those before placement. Release 1.1's estimator adds the 64-entry store, two squarers and the refinement's divider, which raise the start utilization in the same outline to 61.7% (run r11a).
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Value
-   * - Cells after scan replacement (17,718 logic cells, 2,518 flops)
-     - 301,905 um2
+     - At freeze
+     - Release 1.1 (run r11a)
+   * - Cells after scan replacement
+     - 301,905 um2 (17,718 logic cells, 2,518 flops)
+     - 380,725 um2 (20,655 logic cells, 3,466 flops)
    * - Three 512x32 SRAMs of 416.64 x 191.34 um
      - 239,160 um2
-   * - Core at 54%
-     - 1,001,972 um2
+     - 239,160 um2
    * - Core, 265 rows by 2,088 sites
      - 1,002.24 x 1,001.70 um
+     - the same
    * - Die, with two rows above and below the core
      - 1,002.24 x 1,016.82 um
+     - the same
+   * - Start utilization
+     - 53.99%
+     - 61.74%
 
-The core height is the whole number of 3.78 um rows nearest to a square, and the width is the number of 0.48 um sites that keeps the utilization at or just below 54%. The two rows at the top and bottom keep the cells off the outline, and the core spans the full width so that the abstract obstructs the whole lane.
+At freeze the core height was the whole number of 3.78 um rows nearest to a square, and the width the number of 0.48 um sites that kept the utilization at or just below 54%. The settings now give the core as 2,088 sites by 265 rows. The two rows at the top and bottom keep the cells off the outline, and the core spans the full width so that the abstract obstructs the whole lane.
 
 The capture buffers ``u_cap0`` and ``u_cap1`` sit in R0 against the north edge of the core with 10 um between them, at the east end, so that the ingress has the north-west corner. Their pins are on the bottom edge of the macro and face south. The score map ``u_score`` sits in MX against the south edge under ``u_cap1``, with its pins facing north. Each SRAM has a 10 um halo in which the rows are cut, and beyond its pin edge a 20 um band held at 50% placement density. The band keeps room for the delay cells that hold repair adds on every SRAM input, about 76 of them for each macro.
 
@@ -255,7 +261,7 @@ At placement the top's own cells take about 181,000 um2, under a tenth of the co
 Scan plan
 ---------
 
-Every flop becomes a scan flop before the power grid is built, and its scan enable joins ``scan_en`` at the same time. The chains are stitched after placement, by location: four in each lane on ``scan_in[3:0]`` and ``scan_out[3:0]``, about 630 flops each, and at the top four on ``clk`` (``scan_in[19:16]``) and one on ``pclk`` (``scan_in[20]``). No chain ends on a synchronizer's first stage. The stitching stage runs between placement and the clock tree, so the placement stage is the only one in which the scan data pins and the top's ports behind the lanes' scan outputs stay unconstrained.
+Every flop becomes a scan flop before the power grid is built, and its scan enable joins ``scan_en`` at the same time. The chains are stitched after placement, by location: four in each lane on ``scan_in[3:0]`` and ``scan_out[3:0]``, about 870 flops each, and at the top four on ``clk`` (``scan_in[19:16]``) and one on ``pclk`` (``scan_in[20]``). No chain ends on a synchronizer's first stage. The stitching stage runs between placement and the clock tree, so the placement stage is the only one in which the scan data pins and the top's ports behind the lanes' scan outputs stay unconstrained.
 
 Clock tree
 ----------
@@ -305,4 +311,4 @@ The lane is fed through its TopMetal1 straps, which are its supply pins. The top
 Checks
 ------
 
-``scripts/check_floorplan.tcl`` holds a placed level and the flow's settings to the figures on this page. For the lane it checks the start utilization against 54% within 0.01, the outline grid and aspect, the SRAMs' edges and orientations, the halos and hold-cell bands, the pin edge and the symbol group's place, the supply pin and grid layers, the signal layers, the scan ports, and that every flop is a scan flop on ``scan_en``. For the top it checks the L and the notch, the lanes' orientations, origins and gaps, the SRAMs' order and orientations, the pin edges and the same supply and scan items. CI runs it on the lane. ``tests/cases/check_floorplan_wrong_utilization.tcl`` sets a start utilization of 60%, and the check must fail with it.
+``scripts/check_floorplan.tcl`` holds a placed level and the flow's settings to the figures on this page. For the lane it checks the frozen outline (the core setting of 2,088 sites by 265 rows and the die of 1,002.24 x 1,016.82 um), a start utilization of at most 65%, the outline grid and aspect, the SRAMs' edges and orientations, the halos and hold-cell bands, the pin edge and the symbol group's place, the supply pin and grid layers, the signal layers, the scan ports, and that every flop is a scan flop on ``scan_en``. For the top it checks the L and the notch, the lanes' orientations, origins and gaps, the SRAMs' order and orientations, the pin edges and the same supply and scan items. CI runs it on the lane. ``tests/cases/check_floorplan_wrong_outline.tcl`` sets a core of 269 rows, and the check must fail with it.

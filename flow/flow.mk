@@ -211,7 +211,7 @@ check-floorplan-top: top-place
 
 # the check must reject a deliberately wrong setting
 check-floorplan-case: lane-place
-	! $(LANE_ENV) CHECK_SETTINGS=tests/cases/check_floorplan_wrong_utilization.tcl \
+	! $(LANE_ENV) CHECK_SETTINGS=tests/cases/check_floorplan_wrong_outline.tcl \
 	  $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 
 # The ECO stage on a bad case: the routed lane with delay cells in place of

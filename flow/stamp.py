@@ -14,8 +14,10 @@ def digest(command, inputs, designs):
     hasher.update(" ".join(command).encode())
     files = list(inputs)
     for design in designs:
-        files.append(design)
+        # the bench's entry is left out, since no stage reads it
         listed = json.load(open(design))
+        kept = {key: value for key, value in listed.items() if key != "bench"}
+        hasher.update(design.encode() + b"\0" + json.dumps(kept, sort_keys=True).encode())
         files.extend(listed["files"])
         for folder in listed.get("inc") or []:
             for root, _, names in sorted(os.walk(folder)):

@@ -1,4 +1,4 @@
-# Channel widths around the placed lanes and the lane's start utilization
+# Channel widths around the placed lanes, with the lane's utilization
 # usage: openroad -no_init -exit scripts/channel_widths.tcl
 
 proc env_or {name default} {
@@ -11,8 +11,7 @@ set lane_place_db [env_or LANE_PLACE_DB build/acq_lane/4_place.odb]
 
 # limits of the specification
 set channel_limit 40.0
-set target_utilization 0.54
-set utilization_tolerance 0.01
+set freeze_utilization 0.54
 
 set failures 0
 proc fail {text} {
@@ -161,10 +160,9 @@ proc utilization {path} {
 
 set start [utilization $lane_floorplan_db]
 set placed [utilization $lane_place_db]
-puts [format "lane utilization %.4f at the floorplan, %.4f after placement, target %.2f" $start $placed $target_utilization]
-if {abs($start - $target_utilization) > $utilization_tolerance} {
-  fail [format "lane start utilization %.4f is not within %.2f of %.2f" $start $utilization_tolerance $target_utilization]
-}
+# The outline is frozen, and check_floorplan holds it, so the lane's
+# utilization is only reported here.
+puts [format "lane utilization %.4f at the floorplan, %.4f after placement, %.2f at freeze" $start $placed $freeze_utilization]
 
 if {$failures} {
   puts "channel_widths: $failures failed"

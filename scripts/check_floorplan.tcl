@@ -12,8 +12,9 @@ if {[info exists ::env(CHECK_SETTINGS)]} {
 set site_width 0.48
 set row_height 3.78
 if {$level eq "acq_lane"} {
-  set target_utilization 0.54
-  set target_tolerance 0.01
+  set target_die {1002.24 1016.82}
+  set target_core {2088 265}
+  set utilization_limit 0.65
   set target_signal_layer Metal5
   set target_supply_layer TopMetal1
   set target_grid {Metal1 Metal5 TopMetal1}
@@ -97,10 +98,14 @@ if {$level ne "acq_lane"} {
 }
 
 if {$level eq "acq_lane"} {
-  expect {$utilization == $target_utilization} "start utilization setting $utilization is the target $target_utilization"
+  expect {[list $core_sites $core_rows] eq $target_core} "core setting $core_sites sites by $core_rows rows is the frozen $target_core"
   expect {$scan_chains == $target_chains} "scan chains setting $scan_chains is $target_chains"
+  set die_size [list [format %.2f [microns [$die dx]]] [format %.2f [microns [$die dy]]]]
+  expect {$die_size eq $target_die} "die $die_size um is the frozen outline $target_die"
 
-  # start utilization, from the floorplan before any repair
+  # Start utilization in the frozen outline, from the floorplan before any
+  # repair. Taps, the tree and repair add 7 to 10 points, and no lane above
+  # 65% has been placed and routed, so the check stops there.
   set floorplan [open_block $build/2_floorplan.odb]
   set area 0.0
   foreach inst [$floorplan getInsts] {
@@ -109,8 +114,8 @@ if {$level eq "acq_lane"} {
   }
   set floorplan_core [$floorplan getCoreArea]
   set start [expr {$area / ([microns [$floorplan_core dx]] * [microns [$floorplan_core dy]])}]
-  expect {abs($start - $target_utilization) <= $target_tolerance} \
-    [format "start utilization %.4f within %.2f of %.2f" $start $target_tolerance $target_utilization]
+  expect {$start <= $utilization_limit} \
+    [format "start utilization %.4f at most %.2f (%.2f sized the outline at freeze)" $start $utilization_limit $freeze_utilization]
 
   # outline on the row and site grid, and square within 10%
   foreach {name box} [list die $die core $core] {

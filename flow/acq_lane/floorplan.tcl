@@ -5,7 +5,7 @@ set dbu [$block getDbUnitsPerMicron]
 set site_width 0.48
 set row_height 3.78
 
-# outline from the scan netlist at the start utilization
+# frozen outline, and the start utilization it gives the scan netlist
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -13,17 +13,15 @@ foreach inst [$block getInsts] {
   set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   if {[$master isBlock]} { set macro_area [expr {$macro_area + $area}] } else { set cell_area [expr {$cell_area + $area}] }
 }
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set rows [expr {round(sqrt($core_area) / $row_height)}]
-set core_height [expr {$rows * $row_height}]
-set sites [expr {int(ceil($core_area / $core_height / $site_width))}]
-set core_width [expr {$sites * $site_width}]
+set core_width [expr {$core_sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
 set margin_x [expr {$core_margin_sites * $site_width}]
 set margin_y [expr {$core_margin_rows * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
-puts [format "outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um (%d sites, %d rows), die %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height $sites $rows $die_width $die_height]
+set start_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um (%d sites, %d rows), die %.2f x %.2f um, start utilization %.4f (%.2f at freeze)" \
+  $cell_area $macro_area $core_width $core_height $core_sites $core_rows $die_width $die_height $start_utilization $freeze_utilization]
 
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \

@@ -10,7 +10,11 @@ set black_box_parameters {}
 set clock_period 8.695
 
 # floorplan
-set utilization 0.54
+# Frozen outline of release 1.0, sized at a start utilization of 54%. The
+# top's floorplan, pin order and budgets depend on it, so it stays fixed.
+set core_sites 2088
+set core_rows 265
+set freeze_utilization 0.54
 set core_margin_rows 2
 set core_margin_sites 0
 set memory RM_IHPSG13_1P_512x32_c2_bm_bist
