@@ -135,7 +135,9 @@ Interpolation
 
       delta = sign(s_+ - s_-) * floor(128 * abs(s_+ - s_-) / D)
 
-   in units of 1/256 of a bin. At h* = 0 there is no s_-, and at h* = 7 no s_+, and the missing neighbour is taken as a score of zero. The outer hypotheses then interpolate like the others, which matters because a carrier beyond the outer bin centres would otherwise get f(h*) as its coarse frequency and leave the fine search's reach. delta is 0 when D is 0, and its magnitude never exceeds 128. The coarse frequency is f_c = f(h*) + 10 * delta in units of 2^-16 cycles per symbol, since a bin is 2,560 units.
+   in units of 1/256 of a bin. delta is 0 when D is 0, and its magnitude never exceeds 128. The coarse frequency is f_c = f(h*) + 10 * delta in units of 2^-16 cycles per symbol, since a bin is 2,560 units.
+
+   At h* = 0 there is no s_-, and at h* = 7 no s_+. The missing neighbour is taken as the mean score, floor(sum / 512), and delta is then kept only when it points inward (positive at h* = 0, negative at h* = 7) and its magnitude is at least 32. Otherwise delta is 0 and f_c is the outer bin's centre. The mean score stands for the noise floor, which the parabola otherwise cancels between the two neighbours. A carrier exactly on an outer centre gives an inward delta of about 31 in this way, since the score a bin away is about 0.39 of the peak, so a smaller or outward delta marks a carrier beyond the centre, where the centre itself is the better estimate. With a zero in place of the missing score the interpolation always pulled such carriers inward, by about 600 units at -10 dB, out of the fine search's reach (Dacnis-ACQ design review, row E1).
 
 Estimation
 ~~~~~~~~~~

@@ -122,17 +122,28 @@ def check_search(search):
         raise ValueError(f"search must be one of {', '.join(SEARCHES)}")
 
 
+EDGE_MINIMUM = 32
+
+
 def interpolate(scores, best_address, search="release-1.1"):
     check_search(search)
     hyp = best_address // OFFSETS
     offset = best_address % OFFSETS
-    if search == "release-1.0" and hyp in (0, HYPOTHESES - 1):
+    outer = hyp in (0, HYPOTHESES - 1)
+    if search == "release-1.0" and outer:
         return 0
 
-    # missing neighbour beyond hypothesis 0 or 7 scores zero
-    below = scores[(hyp - 1) * OFFSETS + offset] if hyp > 0 else 0
-    above = scores[(hyp + 1) * OFFSETS + offset] if hyp < HYPOTHESES - 1 else 0
-    return parabola_step(below, scores[best_address], above, 128)
+    # The missing neighbour beyond hypothesis 0 or 7 is the mean score, and
+    # an outer delta counts only inward and from EDGE_MINIMUM on.
+    floor = (sum(scores) & ((1 << 39) - 1)) >> 9
+    below = scores[(hyp - 1) * OFFSETS + offset] if hyp > 0 else floor
+    above = scores[(hyp + 1) * OFFSETS + offset] if hyp < HYPOTHESES - 1 else floor
+    delta = parabola_step(below, scores[best_address], above, 128)
+    if outer:
+        inward = delta if hyp == 0 else -delta
+        if inward < EDGE_MINIMUM:
+            return 0
+    return delta
 
 
 # Estimation

@@ -85,26 +85,54 @@ def edge_interpolate(scores, best_address):
     return magnitude if difference > 0 else -magnitude if difference < 0 else 0
 
 
+
+def mean_edge_interpolate(scores, best_address):
+    """Release 1.1's interpolation: the missing neighbour is the mean score, and an outer delta counts
+    only inward and from 32 on. The zero neighbour above pulls carriers beyond the outer centres inward."""
+    hyp = best_address // lane_model.OFFSETS
+    mean = sum(scores) >> 9
+    below = scores[best_address - lane_model.OFFSETS] if hyp > 0 else mean
+    above = scores[best_address + lane_model.OFFSETS] if hyp < lane_model.HYPOTHESES - 1 else mean
+    curvature = 2 * scores[best_address] - below - above
+    if curvature == 0:
+        return 0
+    difference = above - below
+    magnitude = (128 * abs(difference)) // curvature
+    delta = magnitude if difference > 0 else -magnitude if difference < 0 else 0
+    if hyp == 0 and delta < 32 or hyp == lane_model.HYPOTHESES - 1 and delta > -32:
+        return 0
+    return delta
+
+
 # Estimator with the changes under study
 
+def stored(magnitudes, bits, shift=None):
+    """Magnitudes as the store holds them: shifted right, then saturated to the given width."""
+    shift = 12 - bits if shift is None else shift
+    return np.minimum(magnitudes >> shift, (1 << bits) - 1)
+
+
 def estimate(rails_i, rails_q, offset, coarse_freq, first_grid=lane_model.COARSE_SEARCH,
-             fine_grid=lane_model.FINE_SEARCH, paired=None, stored_bits=None, partner=False, refine=False,
-             refine_bits=None, half_turn=False, first_truth=None, pilot_truth=None, pilot_offset=0):
+             fine_grid=lane_model.FINE_SEARCH, paired=None, stored_bits=None, stored_shift=None, partner=False,
+             refine=False, refine_bits=None, half_turn=False, first_truth=None, pilot_truth=None, pilot_offset=0):
     """Chip sums, two-stage search and pilot pass, as the lane does them unless an option is set.
 
     paired ("energy" or "magnitude") adds each index's figure at one
     first-stage frequency to its figure at the next, and F1 is the midpoint of
     the best pair. stored_bits keeps bits 11:3 (for 9) of the magnitude,
-    saturated, as a 64-entry store would. partner tries the winner's frequency
+    saturated, as a 64-entry store would. stored_shift sets the store's
+    lowest bit instead of 12 - stored_bits, so 12 bits at shift 3 hold bits
+    14:3, which never saturate. partner tries the winner's frequency
     a quarter turn a chip (1,264 units) nearer the coarse frequency and keeps
     the larger magnitude. half_turn compares the known-part sums at the winner
     and half a turn a chip (2,520 units) away, on the other side of the coarse
     frequency, when the winner lies 1,000 units or more from it, and moves to
     the larger with bit 0 of the Walsh index flipped. refine moves the pilot-pass frequency to the
     vertex of a parabola through the winning index's magnitudes at the fine
-    steps either side, cut to refine_bits as the store would hold them when
-    that is set. pilot_offset moves a true pilot-pass frequency by that many
-    units, to check the polarity risk where errors are common.
+    steps either side. With refine_bits set, those three are taken as a store
+    of that width would hold them, at stored_shift when that is set.
+    pilot_offset moves a true pilot-pass frequency by that many units, to
+    check the polarity risk where errors are common.
 
     extra counts the cycles outside the search steps, estimated from the
     lane's present sequence: 2 for the squarers of a paired first stage, 8
@@ -119,7 +147,7 @@ def estimate(rails_i, rails_q, offset, coarse_freq, first_grid=lane_model.COARSE
     if paired:
         figures = first["magnitudes"]
         if stored_bits:
-            figures = np.minimum(figures >> (12 - stored_bits), (1 << stored_bits) - 1)
+            figures = stored(figures, stored_bits, stored_shift)
         if paired == "energy":
             figures = figures * figures
         midpoints = (first["frequencies"][:-1] + first["frequencies"][1:]) // 2
@@ -155,7 +183,7 @@ def estimate(rails_i, rails_q, offset, coarse_freq, first_grid=lane_model.COARSE
     if refine and best is second:
         column = second["magnitudes"][:, second["index"]].astype(np.int64)
         if refine_bits:
-            column = np.minimum(column >> (12 - refine_bits), (1 << refine_bits) - 1)
+            column = stored(column, refine_bits, stored_shift)
         position = int(np.flatnonzero(second["frequencies"] == second["frequency"])[0])
         if 0 < position < len(column) - 1:
             below, middle, above = column[position - 1], column[position], column[position + 1]
@@ -186,11 +214,13 @@ ATTEMPTS = {
     "refined_partner": {"paired": "energy", "stored_bits": 9, "refine": True, "partner": True},
     "refined_half_turn": {"paired": "energy", "stored_bits": 9, "refine": True, "half_turn": True},
     "refined_9bit": {"paired": "energy", "stored_bits": 9, "refine": True, "refine_bits": 9},
+    "refined_12bit": {"paired": "energy", "stored_bits": 12, "stored_shift": 3, "refine": True, "refine_bits": 12},
     "refined_partner_half_turn": {"paired": "energy", "stored_bits": 9, "refine": True, "partner": True,
                                   "half_turn": True},
 }
 for name in list(ATTEMPTS):
     ATTEMPTS[name + "_edge"] = dict(ATTEMPTS[name], edge=True)
+ATTEMPTS["refined_12bit_mean_edge"] = dict(ATTEMPTS["refined_12bit"], edge="mean")
 
 
 # Windows
@@ -227,8 +257,9 @@ def run_window(task):
         return outcome
     offset = best_address % lane_model.OFFSETS
     centre = lane_model.hypothesis_frequency(best_address // lane_model.OFFSETS)
-    coarse = {False: centre + 10 * lane_model.interpolate(scores, best_address),
-              True: centre + 10 * edge_interpolate(scores, best_address)}
+    coarse = {False: centre + 10 * lane_model.interpolate(scores, best_address, search="release-1.0"),
+              True: centre + 10 * edge_interpolate(scores, best_address),
+              "mean": centre + 10 * mean_edge_interpolate(scores, best_address)}
     outcome.update({"timing": offset == carrier["t0"], "outer": best_address // lane_model.OFFSETS in (0, 7),
                     "coarse_errors": {key: value - carrier["freq_units"] for key, value in coarse.items()},
                     "results": {}})
@@ -342,7 +373,7 @@ def report(names, outcomes, show_failures):
     locked = [o for o in outcomes if o["lock"]]
     print(f"Es/N0 {ESN0_DB:+.1f} dB, {total} windows, {len(locked)} locked,"
           f" {sum(1 for o in locked if o['timing'])} at the true offset")
-    for edge, label in ((False, "specified"), (True, "edge")):
+    for edge, label in ((False, "specified"), (True, "edge"), ("mean", "mean-score edge")):
         beyond = [o for o in locked if abs(o["coarse_errors"][edge]) > 1260]
         print(f"  coarse error over 1,260 units with the {label} interpolation: {len(beyond)} windows,"
               f" {sum(1 for o in beyond if o['outer'])} of them at hypothesis 0 or 7")

@@ -186,6 +186,25 @@ class ReleaseSearch(unittest.TestCase):
         scores, address = self.scores_with_peak(7, 1000, 1000, 0)
         self.assertEqual(lane_model.interpolate(scores, address), -128)
 
+    def test_outer_neighbour_is_the_mean_score(self):
+        # other scores of 100 bring the map sum to 51,200, a mean of 100
+        for below, expected in ((600, -49), (300, 0), (50, 0)):
+            scores, address = self.scores_with_peak(7, below, 1000, 0)
+            rest = 51200 - 1000 - below
+            others = [index for index in range(len(scores)) if scores[index] == 0][:rest // 100 + 1]
+            for index in others:
+                scores[index] = 100
+            scores[others[-1]] = rest % 100
+            self.assertEqual(sum(scores), 51200)
+            self.assertEqual(lane_model.interpolate(scores, address), expected)
+
+    def test_outer_delta_counts_from_32_inward(self):
+        # inward 32 is kept at hypothesis 0, 31 is not
+        scores, address = self.scores_with_peak(0, 0, 1000, 402)
+        self.assertEqual(lane_model.interpolate(scores, address), 32)
+        scores, address = self.scores_with_peak(0, 0, 1000, 392)
+        self.assertEqual(lane_model.interpolate(scores, address), 0)
+
     def test_interpolation_inside_is_unchanged(self):
         scores, address = self.scores_with_peak(3, 700, 1000, 400)
         self.assertEqual(lane_model.interpolate(scores, address), -42)

@@ -3,7 +3,7 @@
 // one sequential restoring divider first forms best * 8192 / sum and compares
 // the quotient with the threshold bit by bit. It then reads the two
 // neighbours of the best in frequency, a missing one beyond hypothesis 0 or
-// 7 counting as a score of zero, and divides 256 * max(X, Y) by X + Y, with
+// 7 counting as the mean score, and divides 256 * max(X, Y) by X + Y, with
 // X = s0 - s- and Y = s0 - s+, which is 128 more than the interpolation
 // quotient 128 * |s+ - s-| / (2 s0 - s- - s+) and needs no magnitude.
 module lane_peak (
@@ -81,6 +81,9 @@ module lane_peak (
   logic [29:0] gap;
   logic        negative;
   logic        flat;
+  logic [7:0]  magnitude;
+  logic        outward;
+  logic        outer_small;
   logic [7:0]  delta;
   logic [10:0] delta_scaled;
   logic [15:0] bin_freq;
@@ -183,12 +186,12 @@ module lane_peak (
 
   // neighbour reads
   // The read beyond hypothesis 0 or 7 wraps to the other end of the map. Its
-  // data is replaced by zero, which takes the missing neighbour as a score of
-  // zero.
+  // data is replaced by the mean score, the sum's bits 38:9, which the sum
+  // register still holds at both loads.
   assign score_req  = running && (step == LOCK_DECIDE || step == READ_PLUS);
   assign score_addr = !score_req ? 9'd0 : step == LOCK_DECIDE ? {best_hyp - 3'd1, best_offset} : {best_hyp + 3'd1, best_offset};
   assign edge_read  = (load_x && best_hyp == 3'd0) || (load_y && best_hyp == 3'd7);
-  assign neighbour  = edge_read ? 30'd0 : score_rdata[29:0];
+  assign neighbour  = edge_read ? total[38:9] : score_rdata[29:0];
 
   // restoring divider
   // The remainder stays below the divisor, so a non-negative trial is
@@ -249,8 +252,12 @@ module lane_peak (
   // coarse frequency, quotient bits shifted in through the output register
   // The quotient q' of 256 * max / (X + Y) lies in 128 to 256, and the
   // interpolation is q' - 128, which is bit 8 over bits 6 to 0.
+  // At hypothesis 0 or 7 a delta counts only inward and from 32 on.
+  assign magnitude    = {coarse_freq[8], coarse_freq[6:0]};
+  assign outward      = (best_hyp == 3'd0 && negative) || (best_hyp == 3'd7 && !negative);
+  assign outer_small  = (best_hyp == 3'd0 || best_hyp == 3'd7) && (outward || magnitude < 8'd32);
   assign flat         = total == 39'd0;
-  assign delta        = flat ? 8'd0 : {coarse_freq[8], coarse_freq[6:0]};
+  assign delta        = (flat || outer_small) ? 8'd0 : magnitude;
   assign delta_scaled = {delta, 3'b000} + {2'b00, delta, 1'b0};
   assign bin_freq     = 16'(best_hyp) * 16'd2560 - 16'd8960;
 
