@@ -173,6 +173,43 @@ bench-lane:
 bench-top:
 	$(SIGNOFF) run signoff/dacnis_acq.toml --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/dacnis_acq.function
 
+# The stamp of a record waiting in top_rpt, with top_sched and u_ctx's
+# SRAM model in Verilator. This bench sits outside the sign-off's, whose
+# design check refuses a checker bound inside the design.
+.PHONY: bench-stamp bench-stamp-case
+STAMP_BUILD ?= $(CHECK_BUILD)/bench_stamp
+STAMP_SEEDS ?= 1 2 3
+STAMP_SECONDS ?= 120
+STAMP_SOURCES := tb/top_stamp_tb.sv rtl/top/top_sched.sv rtl/common/sram_512x64.sv \
+  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+# build in $(1) with the arbiter's source $(2) and run the seeds $(3)
+stamp_bench = command -v verilator > /dev/null || { echo "bench-stamp: verilator is missing"; exit 1; }; \
+  rm -rf $(1) && mkdir -p $(1) || exit 1; \
+  verilator --binary --timing --assert -DFUNCTIONAL -Wno-fatal -j $(CHECK_THREADS) --top-module top_stamp_tb \
+    --Mdir $(1) -o top_stamp_tb $(2) $(STAMP_SOURCES) > $(1)/build.log 2>&1 \
+    || { tail -n 20 $(1)/build.log; echo "bench-stamp: the bench did not build, see $(1)/build.log"; exit 1; }; \
+  status=0; \
+  for seed in $(3); do \
+    timeout $(STAMP_SECONDS) $(1)/top_stamp_tb +seed=$$seed > $(1)/seed_$$seed.log 2>&1; code=$$?; \
+    grep -e ERROR -e '^stamp bench' $(1)/seed_$$seed.log | head -n 30; \
+    if [ $$code -eq 124 ]; then echo "bench-stamp: seed $$seed timed out after $(STAMP_SECONDS) s"; status=1; \
+    elif [ $$code -ne 0 ]; then echo "bench-stamp: seed $$seed ended with status $$code"; status=1; \
+    elif ! grep -q '^stamp bench: pass$$' $(1)/seed_$$seed.log; then echo "bench-stamp: seed $$seed gave no pass line"; status=1; \
+    elif grep -q ERROR $(1)/seed_$$seed.log; then echo "bench-stamp: seed $$seed passed with errors"; status=1; fi; \
+  done; \
+  exit $$status
+
+bench-stamp:
+	@$(call stamp_bench,$(STAMP_BUILD),rtl/top/top_rpt.sv,$(STAMP_SEEDS))
+
+# the low stamp word moved to the last beat, by tests/cases/bench_stamp_last_beat.sed
+bench-stamp-case:
+	@mkdir -p $(STAMP_BUILD)_moved && sed -f tests/cases/bench_stamp_last_beat.sed rtl/top/top_rpt.sv > $(STAMP_BUILD)_moved/top_rpt.sv
+	@if cmp -s rtl/top/top_rpt.sv $(STAMP_BUILD)_moved/top_rpt.sv; then echo "bench-stamp-case: the edit left top_rpt.sv as it was"; exit 1; fi
+	@$(call reject,$(call stamp_bench,$(STAMP_BUILD)_case,$(STAMP_BUILD)_moved/top_rpt.sv,1),stamp changed while the record waits in top_rpt)
+
 # constraints and taps before routing
 early-lane: lane-place
 	$(SIGNOFF) run signoff/acq_lane.toml --early $(LANE_BUILD)/4_place.odb -j $(JOBS) --out build/signoff/acq_lane.early
