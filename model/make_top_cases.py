@@ -405,6 +405,9 @@ def statistics(windows):
 # lanes through the top: disabled capture, map hold, est off, drops, restart
 
 RESULTS_START = 162000
+# a pass writes DATAPATHS words of the score map, and the segment count of
+# the reference sequencer turns every 128 * 13 cycles
+IDLE_SWEEP_CHECK = 512 // tm.DATAPATHS * 128 * 13 + 2000
 
 
 def lanes(windows):
@@ -480,9 +483,11 @@ def lanes(windows):
     # hypothesis 1, and in lane 3 a fine-search best compared last.
     # Statistics are off, so the new carriers need no statistics words.
     p.write(tm.CTRL, 0x3)
-    context_all(p, range(63, 67))
+    context_all(p, range(63, 68))
+    p.lane_write(0, tm.LANE_CTRL, 3)
     p.lane_write(1, tm.LANE_LOCK_THRESHOLD, boundary(windows, CLEAN))
     p.until(RESULTS_START - 100)
+    p.window(0, NOISE[3], 67, RESULTS_START, expect=tp.EXPECT_MUST)
     p.window(1, CLEAN, 63, RESULTS_START, expect=tp.EXPECT_MUST)
     p.window(2, HYP1, 64, RESULTS_START, expect=tp.EXPECT_MUST)
     p.window(3, TWO_HEADERS, 65, RESULTS_START, expect=tp.EXPECT_MUST)
@@ -491,6 +496,15 @@ def lanes(windows):
     p.window(2, NOISE[0], 66, RESULTS_START + 1200, expect=tp.EXPECT_MUST)
     p.records(timeout=200000)
     p.map_dump(2, 0, 8)
+
+    # SWEEP_CYCLES holds while a lane is idle. A correlator whose write
+    # sequence ran on after its last pass would reach word 511 again after
+    # 64 turns of the segment count, about 106,500 cycles, and load it anew.
+    for lane in range(4):
+        p.keep(tm.lane_address(lane, tm.LANE_SWEEP_CYCLES), lane)
+    p.wait(IDLE_SWEEP_CHECK)
+    for lane in range(4):
+        p.same(tm.lane_address(lane, tm.LANE_SWEEP_CYCLES), lane)
     p.end()
     return p
 

@@ -119,6 +119,25 @@ class Programs(unittest.TestCase):
             windows = [command for command in program.commands if command.op == tp.OP_WINDOW]
             self.assertTrue(windows)
 
+    def test_idle_sweep_check(self):
+        program = make_top_cases.lanes(self.windows)
+        kept = {}
+        compared = []
+        waited = 0
+        for command in program.commands:
+            if command.op == tp.OP_STEADY:
+                address = command.fields["a"] & 0xFFF
+                if command.fields["a"] & tp.FLAG_SAME:
+                    self.assertEqual(kept.get(command.fields["b"]), address)
+                    compared.append(address)
+                else:
+                    kept[command.fields["b"]] = address
+            elif command.op == tp.OP_WAIT and kept and not compared:
+                waited += command.fields["b"]
+        every = [tm.lane_address(lane, tm.LANE_SWEEP_CYCLES) for lane in range(4)]
+        self.assertEqual(sorted(compared), sorted(every))
+        self.assertGreater(waited, 512 // tm.DATAPATHS * 128 * 13)
+
 
 class Races(unittest.TestCase):
     """The race run reads every word after every reset, and a raced word has exactly two outcomes."""

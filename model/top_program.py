@@ -43,6 +43,7 @@ OP_EITHER = 0x1C
 OP_AIMED_RESET = 0x1D
 OP_ALIGNED = 0x1E
 OP_ORDER = 0x1F
+OP_STEADY = 0x20
 
 EITHER_PLAIN = 0
 EITHER_CONTEXT = 1
@@ -66,6 +67,7 @@ FLAG_WAIT = 1 << 15
 FLAG_DUE = 1 << 12
 FLAG_NOT_EQUAL = 1 << 13
 FLAG_READ = 1 << 12
+FLAG_SAME = 1 << 12
 
 WINDOW_LENGTH = 1024
 RANDOM_READY_SLOWDOWN = 4
@@ -191,6 +193,14 @@ class Program:
         if second != first:
             note += " or 0x%016x" % second
         return self.add(OP_EITHER, note, a=(kind << 12) | (sram << 9) | word, c=first, d=second)
+
+    def keep(self, address, slot):
+        """Read a register and keep its value in one of eight slots."""
+        return self.add(OP_STEADY, "read 0x%03x into slot %d" % (address, slot), a=address, b=slot)
+
+    def same(self, address, slot):
+        """Read a register again, which must equal the value kept in the slot."""
+        return self.add(OP_STEADY, "read 0x%03x, same as slot %d" % (address, slot), a=address | FLAG_SAME, b=slot)
 
     def calibrate(self):
         return self.add(OP_CALIBRATE, "take the cycles of the reports just logged")
@@ -554,6 +564,10 @@ class Runner:
         elif op == OP_TORN:
             if fields["b"] != self.torn:
                 raise Ambiguous("torn count %d, program says %d" % (self.torn, fields["b"]))
+        elif op == OP_STEADY:
+            if model.in_reset:
+                raise Ambiguous("steady register read in the reset")
+            self.apb_effect(self.apb_time(), lambda: None)
         elif op in (OP_ROTATION, OP_ORDER):
             pass
         elif op == OP_END:

@@ -1035,6 +1035,23 @@ module dacnis_acq_tb;
     end
   endtask
 
+  // A register that must hold between two reads. The first read keeps its
+  // value in a slot, and a later read with the same-flag set compares.
+  logic [31:0] kept_value [8];
+
+  task automatic steady(input logic [191:0] command);
+    logic [11:0] address;
+    logic [31:0] data;
+    int slot;
+    address = command[171:160];
+    slot = int'(command[130:128]);
+    apb_read(address, data);
+    if (!command[172])
+      kept_value[slot] = data;
+    else if (data !== kept_value[slot])
+      fail($sformatf("read 0x%03h: 0x%08h, changed from 0x%08h", address, data, kept_value[slot]));
+  endtask
+
   longint measure_cycle;
   longint measure_windows;
   bit measured = 1'b0;
@@ -1220,6 +1237,7 @@ module dacnis_acq_tb;
         OP_AIMED_RESET: aimed_reset(command);
         OP_ALIGNED: aligned_window(command);
         OP_ORDER: check_order(command);
+        OP_STEADY: steady(command);
         OP_HALT: begin
           for (int lane = 0; lane < 4; lane++)
             queue_head[lane] = queue_tail[lane];

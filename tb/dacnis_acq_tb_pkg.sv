@@ -35,6 +35,7 @@ package dacnis_acq_tb_pkg;
   localparam logic [7:0] OP_AIMED_RESET = 8'h1D;
   localparam logic [7:0] OP_ALIGNED    = 8'h1E;
   localparam logic [7:0] OP_ORDER      = 8'h1F;
+  localparam logic [7:0] OP_STEADY     = 8'h20;
 
   localparam int EXPECT_NEVER = 0;
   localparam int EXPECT_MUST  = 1;
