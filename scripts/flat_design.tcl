@@ -167,7 +167,9 @@ proc loaded {name} {
   } else {
     error "unannotated driver $name is not in the design"
   }
-  if {![llength $net]} { return 0 }
+  # An output left open, such as a clock tree's dummy load, gives the net
+  # NULL, and asking NULL for its pins and ports prints two warnings.
+  if {![llength $net] || $net eq "NULL"} { return 0 }
   set others [expr {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] - 1}]
   return [expr {$others > 0}]
 }
