@@ -148,7 +148,7 @@ Chip sums
    The lane reads window positions o* + k for k from 68 to 899, rotates each by phi(k) = -(f_c * k) mod 2^16 (the rotator starts at -(68 f_c)), and forms u(k) = z * conj(r(k)) as in the sweep. The chip sum y(c) is the sum of u(k) over chip c, and each y(c) is written to score map address c as ``{y_I[15:0], y_Q[15:0]}``.
 
 Fine frequency search
-   The coarse frequency can be off by up to half a bin at -10 dB, while a coherent decode needs the residual within about 3e-4 cycles per symbol. We therefore search in two stages. The first stage tries f_s = 64 * s for s from -20 to 20, which covers half a bin on each side, and the second tries f_s = F1 + 16 * t for t from -5 to 5 around the first stage's result F1. Frequencies are in units of 2^-16 cycles per symbol, so the final step is 2^-12 cycles per symbol (2.4e-4). The second stage reaches 80 units on each side of F1, because the codeword at 64 units from its true frequency looks much like the codeword with Walsh index bit 5 flipped, at about 0.72 of the full magnitude.
+   The coarse frequency can be off by up to half a bin at -10 dB, while a coherent decode needs the residual within about 3e-4 cycles per symbol. We therefore search in two stages. The first stage tries f_s = 64 * s for s from -20 to 20, which covers half a bin on each side, and the second tries f_s = F1 + 16 * t for t from -5 to 5 around the first stage's result F1. Frequencies are in units of 2^-16 cycles per symbol, so the final step is 2^-12 cycles per symbol (2.4e-4). The second stage reaches 80 units on each side of F1, because the codeword at 64 units from its true frequency looks much like the codeword with Walsh index bit 5 flipped, at about 0.72 of the full magnitude. Note that a residual of about 1,250 units or more after the coarse frequency is decoded as its half-turn alias. Half a turn a chip (2,520.6 units) multiplies chip c by (-1)^c, which is bit 0 of the index, so the chip sums of a carrier at r with index i are those of a carrier at r - 2,520.6 with index i xor 1, and only the coarse frequency separates them (Dacnis-ACQ design review, row E2).
 
    At each frequency, chip sum c is rotated by phi = -(f_s * (13c + 40)) mod 2^16, which refers it to the centre of the known part. A 64-point Walsh-Hadamard transform Y(i) = sum over c of y'(c) * (-1)^parity(i and c) then follows, built from three radix-4 stages with c = 16 c2 + 4 c1 + c0. Stage A combines over c0, stage B over c1 and stage C over c2. Each stage forms the four outputs of its group as sum over b of (-1)^parity(a and b) * x(b) for a from 0 to 3, and shifts each result right by one bit arithmetically. Groups are taken in ascending order of 4 times the higher of the other two digits plus the lower, and outputs in ascending a. Stage A writes output a of group (c2, c1) to score map address 128 + 16 c2 + 4 c1 + a, and stage B output a of group (c2, c0) to 192 + 16 c2 + 4 a + c0. Stage C's outputs are not stored, and output a of group (c1, c0) is Y(16 a + 4 c1 + c0). After estimation, addresses 128 to 255 hold the stages of the last frequency tried, F1 + 80. For each output of stage C the lane forms the magnitude
 
