@@ -132,9 +132,9 @@ A row is closed when a recorded run shows the fix at work, and open otherwise, w
    * - E1
      - Release 1.1 takes the missing neighbour at hypothesis 0 or 7 as a score of zero. The other neighbour's score is never negative, so delta always points inward, and a carrier beyond the centre of bin 0 or 7 gets a larger residual than the f(h*) of release 1.0, never a smaller one. That is the opposite of the reason the specification gives for the rule. A noise-free header at f(7) = 8,960 units has ``s_0`` = 18,378,848 and ``s_-`` = 7,266,936, so delta = -31 and f_c = 8,650. At 1,280 units beyond f(0) or f(7), delta is 6 toward the inside, and the residual of 1,340 falls on the half-turn alias of row E2. Release 1.1 then reports MODCOD 0x29 for 0x2A with the frequency about 2,521 units off, where release 1.0 is exact. At -10 dB, of the windows locked at the right offset 640, 720, 800, 880 and 960 units beyond an outer centre, release 1.1 decodes 32 of 36, 31 of 40, 13 of 37, 2 of 38 and 0 of 35 right, and release 1.0 36, 40, 31, 38 and 35. Inside the outer bins release 1.1 is the better one, with a residual of 40 units for a noise-free header 640 units inside f(0) or f(7), where release 1.0 leaves 640.
      - serious
-     - None yet. ``lane_peak`` reads the wrapped address, ``edge_read`` replaces its data by zero and ``flat`` now tests only D, exactly as the specification (section "Peak picking", Interpolation) and ``model/lane_model.py`` say, so the rule itself must change. Carriers beyond the outer centres then belong in the study and the bench.
-     - No test. The lane bench's outer_low, outer_high and outer_high_alias windows (run modcod) lie inside the outer centres. Review scripts on the model, with noise-free headers at amplitude 40 and 20 seeded -10 dB windows at each edge and offset. The estimator review simulation (row E2) matches the model on the release 1.1 f_c of the headers 1,280 units beyond f(0) and f(7).
-     - Open. It closes when the rule is changed and a window beyond each outer centre passes in a recorded bench run.
+     - After the review the missing neighbour became the mean score, floor(sum / 512), and an outer delta now counts only when it points inward with a magnitude of at least 32 (Dacnis-ACQ specification, section "Peak picking", Interpolation). ``lane_peak`` now replaces the wrapped read's data by the sum's bits 38:9 and zeroes an outer delta that points outward or is below 32 (commit a8a5066). Over the outer bins at -10 dB the estimator comparison's run D gives 139 errors in 18,367 locked windows, against 815 for release 1.0 (run record: Estimator release 1.1).
+     - Lane bench run modcod with beyond_low and beyond_high, -10 dB headers 950 units beyond f(0) and 850 units beyond f(7) that the zero neighbour decodes as 0x53 and 0x10 and the mean score decodes right, and the generator checks both against the zero rule of the MODCOD error rate study. The same run holds outer_centre (a carrier on f(7), inward delta 31, outer centre kept), outer_inward_32 (delta 32 kept) and noise_outward (outward delta 38, outer centre kept). The review's scripts and the estimator review simulation (row E2) ran on the zero rule.
+     - Closed. Run bench-1.1-outer passes, and run bench-zero-neighbour, with the zero rule's ``lane_peak``, fails on both windows beyond the outer centres (run record: Lane bench for release 1.1).
    * - E2
      - A residual near 1,260 units after the coarse frequency, which is a quarter turn a chip. The chip sums of a carrier at residual r with Walsh index i are, up to a constant phase, those of a carrier at r - 2,520.6 with index i xor 1 (a half turn a chip), so the search cannot tell the two apart, and beyond about 1,250 units the alias lies nearer to a step. For a noise-free header with MODCOD 0x2A at r = +1,260, release 1.1 picks F1 = -1,248, t* = -1 and i* = 20 and reports 0x29 at -1,261 units, as release 1.0 does at -1,264. At r = -1,260 release 1.1 reports 0x29 at +1,262 and release 1.0 is right. Over r from -1,280 to 1,280 in steps of 8, with three codewords and phases, release 1.1 decodes wrong only at residuals of 1,248 or more in size (19 of 963 windows) and release 1.0 only at residuals from 1,232 to 1,256 in size (24 windows). The quarter-turn aliases (index xor 2 and xor 3) stay below 0.53 of the best pair figure, as the specification states.
      - minor, serious with E1
@@ -145,8 +145,8 @@ A row is closed when a recorded run shows the fix at work, and open otherwise, w
      - A core reset during estimation, in the coarse search, the fine search or the refinement. The reset returns ``lane_est`` to IDLE and clears its valid flags and outputs. The level store, the figure pipeline, the best and refinement registers and the divider have no reset, but each is reloaded at the next stage start or read only under a valid flag. The store is read before it is written only in the first coarse step, where ``later_step`` masks it, and as m- in the first fine step, where ``best_inner`` masks it.
      - minor (test gap)
      - None needed in the design.
-     - Lane bench run reset, with a reset about 3,000 cycles into an estimation. The report of the window estimated after that reset is held stalled and then reset away, so no estimate after it is compared. The estimator review simulation (row E2) reset ``lane_est`` at 13 points, from CHIP_SETUP through coarse steps 15 and 38, fine steps 1 and 5 and the fine stage's SEARCH_END counts 12, 13, 15, 18 and 19 to PILOTS and CORDIC, and the next two windows matched the model bit for bit each time. Icarus gave unknown figures in the first coarse step after power-up, but never an unknown comparison or result.
-     - Open. It closes when the bench's reset run accepts and compares the report of the window after the reset in mid-estimation, and adds a reset in the fine stage.
+     - Lane bench run reset, with resets 2,941 cycles into an estimation (coarse step 6) and 16,941 cycles in (fine step 7), each followed by an estimated window whose report and whole score map are compared (header_full_scale and polarity_c). The estimator review simulation (row E2) reset ``lane_est`` at 13 points, from CHIP_SETUP through coarse steps 15 and 38, fine steps 1 and 5 and the fine stage's SEARCH_END counts 12, 13, 15, 18 and 19 to PILOTS and CORDIC, and the next two windows matched the model bit for bit each time. Icarus gave unknown figures in the first coarse step after power-up, but never an unknown comparison or result.
+     - Closed. Run bench-1.1-outer passes (run record: Lane bench for release 1.1). The bench places its resets by its own cycle count, and a scratch probe inside the lane confirmed the two stages.
    * - E4
      - Worked case, a carrier exactly between two first-stage steps (a residual of 32 units, noise-free, MODCOD 0x2A). The pair of steps 0 and 1 keeps v = 609 and 595 of the 769 on frequency and has the figure 724,906, and the next best, the bit 5 alias at index 53, has 398,785. F1 = 32, t* = 0 and i* = 21, and m- = 754, m0 = 769 and m+ = 733 give c = -3, so the estimate is 3 units low where release 1.0 was exact. The magnitude approximation ripples with the phase of Y from step to step, which biases the parabola by a few units. Over noise-free residuals from -1,200 to 1,200 in steps of 8, with three codewords and phases, release 1.1 stays within 6 units (2.2 RMS) and release 1.0 within 8 (5.6 RMS).
      - none
@@ -163,17 +163,17 @@ A row is closed when a recorded run shows the fix at work, and open otherwise, w
      - Worked case, ties. A noise-free header with MODCOD 0x2A on frequency at phase 0 gives the pair figure 631,117 both at s = 0 and at s = 1 for index 21, and the first (F1 = -32) is kept. A noise-free header whose chips are the sum of the codewords of indices 1 and 16 gives mag = 4,076 at both indices at t* = 0, and index 16, which stage C produces first (position 1 against 4), wins with MODCOD 0x20. With every figure zero, F1 = -1,248, t* = -5, i* = 0 and c = 0.
      - none
      - None needed. RTL, model and specification agree.
-     - Lane bench runs control (single) and scores (cancelled_pilots) for the all-zero tie. Ties of non-zero figures only in the estimator review simulation (row E2), no test.
-     - Open. The all-zero tie passes in run bench-1.1, and a bench window with a tie of non-zero figures, such as the pair tie above, would close it.
+     - Lane bench run modcod with pair_tie, a noise-free header with MODCOD 0x2A on frequency at phase 0 and amplitude 61, whose pair figures tie at 652,493 at s = 0 and s = 1 for index 21 and give F1 = -32, and the generator checks the tie. Runs control (single) and scores (cancelled_pilots) for the all-zero tie. The tie of indices 1 and 16 in the fine stage only in the estimator review simulation (row E2).
+     - Closed. Run bench-1.1-outer passes (run record: Lane bench for release 1.1).
    * - E7
      - Worked case, the refinement at its corners. At t* = -5 ``best_inner`` is 0 and c = 0, although m- then holds a value of the coarse stage's last step (7 against m0 = 34 in one noise window). At t* = 5 m+ never arrives, ``plus_pending`` stays set and c = 0 (m- = 40, m0 = 41). With m- = m0 = m+ = 34, D = 0 and c = 0. With m- = m+ the slope is 0 and c = 0, and with m+ = m0 the correction is +8. The quotient never exceeds 8, because the fine winner's mag is at least that of its index at both neighbouring steps.
      - none
      - None needed. RTL, model and specification agree.
-     - Lane bench runs modcod (noise_fine_top, noise_fine_bottom, flat_refinement, and outer_high_alias with c = 8) and scores (rounding_piece, c = -8). Estimator review simulation (row E2).
-     - Closed. Run bench-1.1 passes (run record: Lane bench for release 1.1).
+     - Lane bench runs modcod (noise_fine_top, noise_fine_bottom, flat_refinement, and beyond_high with c = 8), acquire (quarter_above, c = 8) and scores (rounding_piece, c = -8). Estimator review simulation (row E2).
+     - Closed. Run bench-1.1-outer passes (run record: Lane bench for release 1.1).
    * - E8
      - Worked case, the best's frequency against the figure pipeline. A stage C output reaches the comparison four cycles after its drain. In the last step of a stage the last read is in SEARCH cycle 327, the drain in SEARCH_END counts 5 to 8 and the last figure at count 12, so the refinement's load and the coarse stage's reload of ``frequency_index``, both at count 14, follow it with a cycle to spare. At the 64th output of a step the comparison uses ``frequency_index`` before it steps by 4, and ``later_step`` is set by that same figure, so step -20 never wins and a best at index 63 of step 20 records F1 = 1,248. Estimation takes 19,932 to 19,987 cycles from start to done in the estimator review simulation, against 22,000.
      - none
      - None needed. RTL, model and specification agree.
-     - Every estimated window of the lane bench, with index 63 winners in runs acquire and polarity (half_down, polarity_b) and F1 = -1,248 in run control (single). F1 = 1,248 only in the estimator review simulation (row E2).
-     - Open. Run bench-1.1 passes, and a bench window whose best pair is the last one (F1 = 1,248) would close it.
+     - Every estimated window of the lane bench, with index 63 winners in runs acquire and polarity (half_down, polarity_b), F1 = -1,248 in run control (single), and F1 = 1,248 in run modcod (last_pair, whose best pair figure is the last one of the first stage, index 63 of s = 20).
+     - Closed. Run bench-1.1-outer passes (run record: Lane bench for release 1.1).

@@ -10,6 +10,7 @@ import numpy as np
 
 import header
 import lane_model
+import modcod_study
 
 COMMAND = "python3 model/make_lane_cases.py"
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
@@ -138,11 +139,35 @@ def windows():
          "text": "noise alone, rms 32, seed 1021"},
         dict(signal("flat_refinement", 11, -494.0, 0.54, 60, 0x21, 1298850152, rms=2.0), truth=None),
         dict(signal("wide_levels", 1, 19.0, 0.875, 40, 0x15, 388442295, rms=250.0), truth=None),
+
+        # Outer hypotheses: carriers beyond the outer centres, which a missing
+        # neighbour taken as zero pulls inward, and the edges of the rule
+        signal("beyond_low", 14, -9910.0, 0.54, -10, 0x51, 1461982268),
+        signal("beyond_high", 54, 9810.0, 0.84, -10, 0x12, 366898532),
+        signal("outer_centre", 26, 8960.0, 0.09, -10, 0x47, 1353512768),
+        signal("outer_inward_32", 19, -9000.0, 0.84, -10, 0x21, 2088915621),
+        {"name": "noise_outward", "window": header.noise_window(10217), "truth": None,
+         "text": "noise alone, rms 32, seed 10217"},
+
+        # A tie of two pair figures, and the best pair at the end of the first stage
+        {"name": "pair_tie", "window": clean_header_window(27, 61, 0x2A, 116), "truth": None,
+         "text": "noise-free header at zero frequency, amplitude 61, t0 27, MODCOD 0x2A"},
+        signal("last_pair", 53, 10200.0, 0.91, -10, 0x7F, 263613231),
     ]
 
 
 RELEASE_FIXES = ["quarter_turn_a", "quarter_turn_b", "bit5_alias", "sidelobe_a", "sidelobe_b", "outer_low",
                  "outer_high", "outer_high_alias", "between_steps"]
+
+# The zero neighbour decodes these wrong and the mean score right
+ZERO_RULE_FIXES = ["beyond_low", "beyond_high"]
+
+# Range of each outer window's inward delta before the outer rule. Only
+# noise_outward points outward by more than the limit, so only the direction
+# test zeroes it.
+OUTER_DELTAS = {"beyond_low": (-31, -1), "beyond_high": (1, 31), "outer_centre": (31, 31),
+                "outer_inward_32": (32, 32), "noise_outward": (-128, -32)}
+OUTER_THRESHOLDS = {"noise_outward": 16}
 
 
 def threshold_edge(window):
@@ -280,6 +305,80 @@ def check_search_corners(window_list):
         raise ValueError("wide levels: magnitudes must reach bit 14 and a 9-bit store must move F1")
 
 
+def outer_delta(result):
+    """Delta at hypothesis 0 or 7 before the outer rule, with the mean score for the missing neighbour."""
+    scores = result["scores"]
+    hyp = result["best_hyp"]
+    address = hyp * lane_model.OFFSETS + result["best_offset"]
+    mean = (sum(scores) & ((1 << 39) - 1)) >> 9
+    below = scores[address - lane_model.OFFSETS] if hyp > 0 else mean
+    above = scores[address + lane_model.OFFSETS] if hyp < lane_model.HYPOTHESES - 1 else mean
+    delta = lane_model.parabola_step(below, scores[address], above, 128)
+    return delta if hyp == 0 else -delta
+
+
+def zero_rule_estimate(window, result):
+    """MODCOD and frequency with the missing neighbour taken as zero, as the study's refined_12bit_edge."""
+    options = {key: value for key, value in modcod_study.ATTEMPTS["refined_12bit_edge"].items() if key != "edge"}
+    address = result["best_hyp"] * lane_model.OFFSETS + result["best_offset"]
+    coarse = lane_model.hypothesis_frequency(result["best_hyp"])
+    coarse += 10 * modcod_study.edge_interpolate(result["scores"], address)
+    rails_i, rails_q = lane_model.window_arrays(window)
+    return modcod_study.estimate(rails_i, rails_q, result["best_offset"], coarse, **options)
+
+
+def pair_figures(result):
+    """First-stage figures v(s - 1, i)^2 + v(s, i)^2 by pair and index, in the order the lane compares them."""
+    levels = lane_model.transform_search(result["chip_sums"], lane_model.COARSE_SEARCH)["levels"]
+    stored = [[lane_model.stored_level(level) for level in step] for step in levels]
+    return [((step, index), stored[step - 1][index] ** 2 + stored[step][index] ** 2)
+            for step in range(1, len(stored)) for index in lane_model.STAGE_C_ORDER]
+
+
+def check_outer_cases(window_list):
+    """Raise if a window has lost the outer hypothesis, tie or last pair that the modcod run relies on."""
+    index = {w["name"]: number for number, w in enumerate(window_list)}
+    centre = lane_model.hypothesis_frequency(lane_model.HYPOTHESES - 1)
+
+    # Beyond the outer centres: the zero neighbour decodes them wrong
+    for name in ZERO_RULE_FIXES:
+        item = window_list[index[name]]
+        result = lane_model.process_window(item["window"])
+        beyond = abs(item["truth"]["freq"]) - centre
+        zero = zero_rule_estimate(item["window"], result)
+        if result["best_hyp"] not in (0, lane_model.HYPOTHESES - 1) or not 700 <= beyond <= 1000 \
+                or zero["modcod"] == item["truth"]["modcod"] or outside_budget(result, item["truth"]):
+            raise ValueError(f"{name}: the zero neighbour must decode it wrong and the mean score within the budget")
+
+    # The outer rule: an outward delta, or one below EDGE_MINIMUM, gives the outer centre
+    for name, (low, high) in OUTER_DELTAS.items():
+        threshold = OUTER_THRESHOLDS.get(name, 28)
+        result = lane_model.process_window(window_list[index[name]]["window"], threshold=threshold)
+        inward = outer_delta(result)
+        signed = inward if result["best_hyp"] == 0 else -inward
+        if result["best_hyp"] not in (0, lane_model.HYPOTHESES - 1) or not result["est_done"] \
+                or not low <= inward <= high or result["delta"] != (signed if inward >= lane_model.EDGE_MINIMUM else 0):
+            raise ValueError(f"{name}: the inward delta must lie in {low} to {high}, and the lane must keep it"
+                             f" only from {lane_model.EDGE_MINIMUM} on")
+
+    # Pair tie: equal non-zero figures at s = 0 and s = 1 for index 21 are the
+    # largest, and the first of them gives F1
+    result = lane_model.process_window(window_list[index["pair_tie"]]["window"])
+    figures = pair_figures(result)
+    largest = max(figure for _, figure in figures)
+    tops = [place for place, figure in figures if figure == largest]
+    if tops != [(20, 21), (21, 21)] or largest == 0 or result["search_freq"][0] != -32 or result["modcod"] != 0x2A:
+        raise ValueError("pair tie: the figures at s = 0 and s = 1 for index 21 must tie at the top")
+
+    # Last pair: the best figure is the last the first stage forms, index 63 of s = 20
+    result = lane_model.process_window(window_list[index["last_pair"]]["window"])
+    figures = pair_figures(result)
+    largest = max(figure for _, figure in figures)
+    first_best = next(place for place, figure in figures if figure == largest)
+    if first_best != (40, 63) or result["search_freq"][0] != 1248:
+        raise ValueError("last pair: the best pair must be the last, index 63 of s = 20")
+
+
 def entries(window_list):
     """(window index, threshold, est enable) of every expected result the bench uses."""
     index = {w["name"]: number for number, w in enumerate(window_list)}
@@ -300,6 +399,8 @@ def entries(window_list):
         ("sidelobe_b", 28, 1), ("outer_low", 28, 1), ("outer_high", 28, 1), ("outer_high_alias", 28, 1),
         ("between_steps", 28, 1), ("noise_fine_top", 16, 1), ("noise_fine_bottom", 16, 1),
         ("flat_refinement", 28, 1), ("wide_levels", 28, 1),
+        ("beyond_low", 28, 1), ("beyond_high", 28, 1), ("outer_centre", 28, 1), ("outer_inward_32", 28, 1),
+        ("noise_outward", 16, 1), ("pair_tie", 28, 1), ("last_pair", 28, 1),
     ]
     return [(index[name], threshold, est) for name, threshold, est in plan]
 
@@ -333,6 +434,7 @@ def main():
     window_list = windows()
     check_corners(window_list)
     check_search_corners(window_list)
+    check_outer_cases(window_list)
     plan = entries(window_list)
 
     window_lines = header_comment("Lane bench windows, 1,024 symbols each, I in bits 15:8")
@@ -346,6 +448,19 @@ def main():
     table.append("Windows")
     for number, item in enumerate(window_list):
         table.append(f"  {number:2d} {item['name']:18s} {item['text']}")
+    table.append("")
+    table.append("Outer hypotheses (inward delta before the outer rule, with the mean score beyond the map)")
+    for name in OUTER_DELTAS:
+        item = window_list[[w["name"] for w in window_list].index(name)]
+        result = lane_model.process_window(item["window"], threshold=OUTER_THRESHOLDS.get(name, 28))
+        inward = outer_delta(result)
+        if inward < 0:
+            effect = "points outward, so the lane keeps the outer centre"
+        elif inward < lane_model.EDGE_MINIMUM:
+            effect = f"is below {lane_model.EDGE_MINIMUM}, so the lane keeps the outer centre"
+        else:
+            effect = f"reaches {lane_model.EDGE_MINIMUM}, so the lane keeps delta {result['delta']}"
+        table.append(f"  {name:18s} hypothesis {result['best_hyp']}, inward delta {inward:4d} {effect}")
     table.append("")
     table.append("Entries (report fields with tag 0 and time stamp 0)")
 

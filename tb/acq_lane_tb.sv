@@ -5,8 +5,8 @@
 module acq_lane_tb;
 
   // Case files
-  localparam int WINDOW_COUNT = 33;
-  localparam int ENTRY_COUNT = 41;
+  localparam int WINDOW_COUNT = 40;
+  localparam int ENTRY_COUNT = 48;
   localparam int ENTRY_WORDS = 16;
   localparam int WINDOW_LENGTH = 1024;
   localparam int MAP_WORDS = 512;
@@ -47,6 +47,13 @@ module acq_lane_tb;
   localparam int W_NOISE_FINE_BOTTOM = 30;
   localparam int W_FLAT_REFINEMENT = 31;
   localparam int W_WIDE_LEVELS = 32;
+  localparam int W_BEYOND_LOW = 33;
+  localparam int W_BEYOND_HIGH = 34;
+  localparam int W_OUTER_CENTRE = 35;
+  localparam int W_OUTER_INWARD_32 = 36;
+  localparam int W_NOISE_OUTWARD = 37;
+  localparam int W_PAIR_TIE = 38;
+  localparam int W_LAST_PAIR = 39;
 
   // Entry fields in tests/cases/lane_expect.hex
   localparam int F_WINDOW = 0;
@@ -102,6 +109,13 @@ module acq_lane_tb;
   localparam longint CYCLE_LIMIT = 3000000;
   localparam int ERROR_LIMIT = 25;
   localparam int LAST_BEAT_STALL = 40;
+
+  // Reset points of the reset run, in cycles after a grant and its sweep.
+  // The fine stage starts about 14,320 cycles into an estimation, after the
+  // chip pass, the coarse stage's 41 steps of 328 cycles and the retune, and
+  // its 11 steps take 3,608 more, so 17,000 falls in its eighth step.
+  localparam int COARSE_RESET_CYCLES = 3000;
+  localparam int FINE_RESET_CYCLES = 17000;
 
   // Error budget against the true carrier, for windows whose MODCOD decodes
   // correctly. Phase is compared at the header centre, where the estimate
@@ -1404,22 +1418,26 @@ module acq_lane_tb;
   // Search of release 1.1. The first nine windows are -10 dB headers that
   // release 1.0 decodes wrong: quarter-turn and sidelobe aliases, bit 5, the
   // outer hypotheses and a carrier exactly between two first-stage steps.
-  // The rest are its corners: the fine winner at either end of the second
-  // stage, m-, m0 and m+ equal, and magnitudes up to bit 14. Each map is read
-  // back whole before the next window is granted.
+  // Then come its corners: the fine winner at either end of the second
+  // stage, m-, m0 and m+ equal, and magnitudes up to bit 14. The last seven
+  // hold the outer rule: two carriers beyond the outer centres that a zero
+  // neighbour decodes wrong, inward deltas of 31 and 32 and a large outward
+  // one, and then a tie of two pair figures and the best pair at s = 20.
+  // Each map is read back whole before the next window is granted.
   task automatic test_modcod();
-    int windows [13];
-    int thresholds [13];
+    int windows [20];
+    int thresholds [20];
     windows = '{W_QUARTER_TURN_A, W_QUARTER_TURN_B, W_BIT5_ALIAS, W_SIDELOBE_A, W_SIDELOBE_B, W_OUTER_LOW,
                 W_OUTER_HIGH, W_OUTER_HIGH_ALIAS, W_BETWEEN_STEPS, W_NOISE_FINE_TOP, W_NOISE_FINE_BOTTOM,
-                W_FLAT_REFINEMENT, W_WIDE_LEVELS};
-    thresholds = '{0, 0, 28, 0, 0, 0, 28, 0, 0, 16, 16, 0, 0};
+                W_FLAT_REFINEMENT, W_WIDE_LEVELS, W_BEYOND_LOW, W_BEYOND_HIGH, W_OUTER_CENTRE, W_OUTER_INWARD_32,
+                W_NOISE_OUTWARD, W_PAIR_TIE, W_LAST_PAIR};
+    thresholds = '{0, 0, 28, 0, 0, 0, 28, 0, 0, 16, 16, 0, 0, 0, 28, 0, 0, 16, 0, 0};
     apply_reset(3);
     gap_level = 1;
     rpt_mode = 1;
     ctx_delay_limit = 5;
     read_datapaths();
-    for (int n = 0; n < 13; n++) begin
+    for (int n = 0; n < 20; n++) begin
       respond(1'b1, 0, thresholds[n]);
       send(windows[n], 60 + n);
       wait_until_reports(n + 1);
@@ -1605,21 +1623,43 @@ module acq_lane_tb;
     grants = grant_count;
     reports = report_count;
     wait_until_grants(grants + 1);
-    repeat (sweep + 3000) next_cycle();
+    repeat (sweep + COARSE_RESET_CYCLES) next_cycle();
     if (report_count != reports) begin
       fail("the estimation ended before the reset meant for it");
     end
 
-    // Reset in mid-estimation
+    // Reset in the coarse stage. The window after it is estimated over the
+    // registers that have no reset, and its report and map are compared.
+    $display("Reset %0d cycles after the grant of tag 43", bench_time - grant_time);
     apply_reset(2, W_HEADER_FULL, 44, int'(R_WINDOWS), 32'h0);
+    reports = report_count;
+    wait_until_reports(reports + 1);
+    check_sweep();
+    check_map(0, MAP_WORDS);
+
+    // Reset in the fine stage, and the same for the window after it
     grants = grant_count;
+    reports = report_count;
+    send(W_STRONG, 51);
     wait_until_grants(grants + 1);
-    rpt_mode = 2;
-    repeat (sweep + 200) next_cycle();
-    while (!rpt_valid) next_cycle();
-    repeat (50) next_cycle();
+    repeat (sweep + FINE_RESET_CYCLES) next_cycle();
+    if (report_count != reports) begin
+      fail("the estimation ended before the reset meant for its fine stage");
+    end
+    $display("Reset %0d cycles after the grant of tag 51", bench_time - grant_time);
+    apply_reset(3, W_POLARITY_C, 52, int'(R_LOCKS), 32'h0);
+    reports = report_count;
+    wait_until_reports(reports + 1);
+    check_sweep();
+    check_map(0, MAP_WORDS);
+    check_counters();
 
     // Reset while a report is stalled and a capture is under way
+    rpt_mode = 2;
+    send(W_ZERO, 53);
+    wait_until_grants(grant_count + 1);
+    while (!rpt_valid) next_cycle();
+    repeat (50) next_cycle();
     send(W_NOISE, 45, 700);
     repeat (400) next_cycle();
     apply_reset(6, W_ZERO, 46, int'(R_DROPPED), 32'h0);
