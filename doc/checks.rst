@@ -80,7 +80,7 @@ The SPEF files are read before the SDC so that the clock arrivals the SDC uses f
 
 The check fails on a negative worst setup or hold slack for the chip, on a negative slack among the paths through any lane's pins, on an unannotated driver that has a load, and on any partly annotated driver. It prints the worst path of each kind for the chip and for each lane, writes the full reports to ``build/checks/flat_timing`` as ``MODE_CORNER_CHECK.rpt`` and a short excerpt as ``MODE_CORNER_excerpt.txt``.
 
-Hold across the lane boundary is signed off here and not by the top's own run. The lane's timing views carry one clock-to-output delay for both edges, the late one, so the top reads hold on lane outputs 0.65 to 1.6 ns better than the flat chip (run closure-1, ``lane-ports``).
+Hold across the lane boundary is signed off here and not by the top's own run. The lane's timing views carry one clock-to-output delay for both edges, the late one, so the top reads hold on lane outputs up to 1.7 ns better than the flat chip (run release-1.1, ``lane-ports``).
 
 Lane clocks and views
 ---------------------
@@ -155,7 +155,7 @@ Running the checks
 Last run
 --------
 
-Run closure-3 (``make signoff`` from a clean checkout, commit 3c6e7d4 with 5a026ca) ran every check on the sign-off runs' own final netlists and parasitics, and all pass. ``stage-count`` counts five in every lane, ``channel-widths`` passes with 37.80 um channels and 53.99% start utilization, and ``four-state`` finds no checked output unknown after reset at either level. The scan shift simulation flushed all chains of both levels on their routed netlists.
+Run release-1.1 (``make signoff`` from a clean checkout of commit d4b1553) ran every check on the sign-off runs' own final netlists and parasitics, and all pass. ``stage-count`` counts five in every lane, and ``channel-widths`` passes with 37.80 um channels. It gives the lane's utilization as 61.77% at the floorplan and 65.47% after placement, against the 54% at freeze. ``four-state`` finds no checked output unknown after reset at either level, in 4,053 cycles of the lane and 3,129 cycles and 37 APB accesses of the top. The scan shift simulation flushed all 25 chains of both levels on their routed netlists.
 
 .. list-table::
    :header-rows: 1
@@ -166,22 +166,24 @@ Run closure-3 (``make signoff`` from a clean checkout, commit 3c6e7d4 with 5a026
      - shift, slow
      - shift, fast
    * - Chip setup / hold
-     - +0.321 / +0.357
-     - +2.526 / +0.105
-     - +7.383 / +0.357
-     - +8.209 / +0.105
+     - +0.235 / +0.378
+     - +2.480 / +0.105
+     - +7.331 / +0.378
+     - +8.189 / +0.105
    * - Worst setup through a lane
-     - +0.774 (``u_lane1``)
-     - +3.288 (``u_lane1``)
-     - +25.579 (``u_lane1``)
-     - +28.094 (``u_lane1``)
+     - +0.235 (``u_lane1``)
+     - +3.203 (``u_lane1``)
+     - +25.348 (``u_lane1``)
+     - +28.008 (``u_lane1``)
    * - Worst hold through a lane
-     - +0.558 (``u_lane0``)
-     - +0.244 (``u_lane0``)
-     - +0.558 (``u_lane0``)
-     - +0.244 (``u_lane0``)
+     - +0.501 (``u_lane0``)
+     - +0.230 (``u_lane0``)
+     - +0.501 (``u_lane0``)
+     - +0.230 (``u_lane0``)
 
-``clock-structure`` passes at both corners. At slow the top's clock reaches the lanes' ``clk`` pins at 1.827 to 1.867 ns with 0.515 to 0.567 ns of slew, and the lanes' registers 1.749 to 1.763 ns after their pins; at fast, 0.849 to 0.880 ns with 0.273 to 0.318 ns, and 0.754 to 0.763 ns. ``lane-ports`` is summed up in the closure record (run record: closure of both levels). Each session of ``clock-structure`` also printed 661 OpenSTA warnings (``object 'NULL' not found``), which are traced under OpenSTA warnings in the flat sessions above.
+The chip's worst setup path in ``func`` at slow now runs through a lane, from ``u_lane1``'s ``u_report.beat[2]`` out on ``rpt_data[12]`` to ``u_report.rec_beats[44]``. In run closure-3 it was the input ``log_tready`` at +0.321 ns.
+
+``clock-structure`` passes at both corners. At slow the top's clock reaches the lanes' ``clk`` pins at 1.887 to 1.924 ns with 0.453 to 0.487 ns of slew, and the lanes' registers 1.876 to 1.886 ns after their pins. At fast the figures are 0.930 to 0.960 ns, 0.227 to 0.271 ns and 0.817 to 0.825 ns. ``lane-ports`` is summed up in the lane abstract document (Dacnis-ACQ lane abstract and budgets, section "Clock pin"). The flat sessions printed only the two expected kinds of OpenSTA warning, 1655 and 1010.
 
 The paragraphs below record the first run, on placed stand-ins.
 

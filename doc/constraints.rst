@@ -150,9 +150,9 @@ The symbol stream takes two register stages in the top, one at the top's pins an
 
 The hub routes are measured on the top floorplan from the east end of the hub channel, below ``u_ctx``, to each lane's pin groups, and the lane abstract document (Dacnis-ACQ lane abstract and budgets, section "Budget arithmetic") works them out instance by instance. The near lanes' groups lie 120 to 830 um away and the far lanes' 1,010 to 1,880 um, the longest being lane 1's configuration group. For that route the outside delay is 1.05 x (0.41 + 1.88 x 1.25 + 0.3) = 3.2 ns on an input, and 1.05 x (1.88 x 1.25 + 0.39 + 0.3) = 3.2 ns on an output, so 4.0 ns leaves 0.8 ns of margin at the top and 8.695 - 0.25 - 4.0 = 4.4 ns inside the lane. The report bus ends in the report arbiter's holding register, which the placer puts below ``u_stats`` in the middle of the corner rather than in the hub. From there lane 1's report group is about 1,990 um away, 1.05 x (1.99 x 1.25 + 0.39 + 0.3) = 3.3 ns, which still leaves 0.7 ns.
 
-The estimate holds only where the top buffers its long wires, so the top's electrical repair buffers every wire longer than 800 um, and flat timing of the assembled chip then checks every lane instance against its real route. In run closure-3 the worst setup slack through each lane at the slow corner was +1.052 ns (lane 0), +0.774 ns (lane 1, to ``scan_out[4]``), +1.253 ns (lane 2) and +1.411 ns (lane 3), so the far lane meets its budget with the same margin as the near ones.
+The estimate holds only where the top buffers its long wires, so the top's electrical repair buffers every wire longer than 800 um, and flat timing of the assembled chip then checks every lane instance against its real route. In run release-1.1 the worst setup slack through each lane at the slow corner was +0.503 ns (lane 0), +0.235 ns (lane 1), +0.564 ns (lane 2) and +1.151 ns (lane 3). The first three run from the lane's report beat register out on ``rpt_data`` to the report arbiter's holding register, and lane 1's is the chip's worst setup path, so the far lane's report group now has the least margin of any path through a lane pin.
 
-The reset reaches all 3,466 flops of the lane through the lane's own buffer tree, which takes about 3 ns at placement. Its outside delay is 1.05 x (0.41 + 1.6 x 1.25 + 0.3) = 2.9 ns, so it gets 3.5 ns and the lane keeps 4.9 ns for its tree and the recovery check.
+The reset reaches all 3,466 flops of the lane through the lane's own buffer tree. In run release-1.1 the tree took 1.96 ns at placement and 2.56 ns in the routed lane, where hold repair had put a 0.58 ns delay cell (``hold8061``) right behind the pin. Its outside delay is 1.05 x (0.41 + 1.6 x 1.25 + 0.3) = 2.9 ns, so it gets 3.5 ns and the lane keeps 4.9 ns for its tree and the recovery check.
 
 ``scan_en`` and ``test_mode`` are held by case analysis in both modes. ``scan_in`` and ``scan_out`` get the hub budget in ``func``, which binds the first and last flop of each chain once the chains are stitched. In ``shift`` every lane port has 10 ns of the 40 ns clock, as at the top.
 
@@ -161,17 +161,17 @@ Every minimum delay is zero, so each lane port meets hold on its own with no hel
 Lane floorplan
 --------------
 
-The lane was sized from its first synthesis at the specification's start utilization of 54%, and its outline is frozen since release 1.0, because the top's floorplan, its pin order and the lane budgets all depend on it. Its cell area counts every flop as a scan flop and leaves out the buffers that mapping adds, since the flow removes those before placement. Release 1.1's estimator adds the 64-entry store, two squarers and the refinement's divider, which raise the start utilization in the same outline to 61.7% (run r11a).
+The lane was sized from its first synthesis at the specification's start utilization of 54%, and its outline is frozen since release 1.0, because the top's floorplan, its pin order and the lane budgets all depend on it. Its cell area counts every flop as a scan flop and leaves out the buffers that mapping adds, since the flow removes those before placement. Release 1.1's estimator adds the 64-entry store, two squarers and the refinement's divider, which raise the start utilization in the same outline to 61.8% (run release-1.1). After placement and its buffering the cells take 65% of the core, and 69% once the clock tree, timing repair and antenna diodes are in.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - At freeze
-     - Release 1.1 (run r11a)
+     - Release 1.1 (run release-1.1)
    * - Cells after scan replacement
      - 301,905 um2 (17,718 logic cells, 2,518 flops)
-     - 380,725 um2 (20,655 logic cells, 3,466 flops)
+     - 380,962 um2 (20,627 logic cells, 3,466 flops)
    * - Three 512x32 SRAMs of 416.64 x 191.34 um
      - 239,160 um2
      - 239,160 um2
@@ -183,7 +183,7 @@ The lane was sized from its first synthesis at the specification's start utiliza
      - the same
    * - Start utilization
      - 53.99%
-     - 61.74%
+     - 61.77%
 
 At freeze the core height was the whole number of 3.78 um rows nearest to a square, and the width the number of 0.48 um sites that kept the utilization at or just below 54%. The settings now give the core as 2,088 sites by 265 rows. The two rows at the top and bottom keep the cells off the outline, and the core spans the full width so that the abstract obstructs the whole lane.
 
@@ -261,7 +261,7 @@ At placement the top's own cells take about 181,000 um2, under a tenth of the co
 Scan plan
 ---------
 
-Every flop becomes a scan flop before the power grid is built, and its scan enable joins ``scan_en`` at the same time. The chains are stitched after placement, by location: four in each lane on ``scan_in[3:0]`` and ``scan_out[3:0]``, about 870 flops each, and at the top four on ``clk`` (``scan_in[19:16]``) and one on ``pclk`` (``scan_in[20]``). No chain ends on a synchronizer's first stage. The stitching stage runs between placement and the clock tree, so the placement stage is the only one in which the scan data pins and the top's ports behind the lanes' scan outputs stay unconstrained.
+Every flop becomes a scan flop before the power grid is built, and its scan enable joins ``scan_en`` at the same time. The chains are stitched after placement, by location: four in each lane on ``scan_in[3:0]`` and ``scan_out[3:0]``, and at the top four on ``clk`` (``scan_in[19:16]``) and one on ``pclk`` (``scan_in[20]``). In run release-1.1 the lane's chains have 866 or 867 flops, the top's ``clk`` chains 457 or 458 and its ``pclk`` chain 87. No chain ends on a synchronizer's first stage. The stitching stage runs between placement and the clock tree, so the placement stage is the only one in which the scan data pins and the top's ports behind the lanes' scan outputs stay unconstrained.
 
 Clock tree
 ----------
@@ -272,7 +272,7 @@ Once the tree is built, ``clock_tree_built`` is set and the SDC is read again, s
 
 Every SRAM input needs hold repair. The macro's hold time at the slow corner is about 0.88 ns, and a register's clock to output is about 0.23 ns, so each input needs about 0.65 ns of added delay, which is two or three delay cells. They land in the hold band beyond each pin edge. In the lane, hold repair adds about 750 delay cells in all.
 
-The SRAMs' clock pins are balanced against the registers that talk to them. In the lane the tree builder's own macro tree lands close enough:
+The SRAMs' clock pins are balanced against the registers that talk to them. In the lane the tree builder's own macro tree lands close enough (run release-1.1, clock tree stage):
 
 .. list-table::
    :header-rows: 1
@@ -280,18 +280,18 @@ The SRAMs' clock pins are balanced against the registers that talk to them. In t
    * - Clock pin
      - Arrival against the registers' mean, slow corner
    * - ``u_cap0`` ``A_CLK``
-     - +0.18 ns
+     - +0.14 ns
    * - ``u_cap1`` ``A_CLK``
-     - +0.05 ns
+     - +0.09 ns
    * - ``u_score`` ``A_CLK``
-     - +0.05 ns
+     - +0.09 ns
 
 At the top the lanes and the SRAMs would share one macro tree, and the lanes bring their own insertion delay, so the SRAMs' clock pins are taken off the clock net before the tree is built and joined to the register leaf nearest each SRAM afterwards (``memory_clock_on_leaf``). The lanes' views give the insertion delay of the lane's own tree as ``max_clock_tree_path``, and the tree builder reaches each lane's ``clk`` pin that much earlier than the top's registers.
 
 Routing
 -------
 
-The lane routes on Metal2 to Metal5 and the top on Metal2 to TopMetal1. In the lane, global routing leaves out 65% of Metal2, 50% of Metal3 and 15% of each layer above, which keeps Metal2 free for pin access among the dense cells. The top's cells are sparse, and it leaves out 45% of Metal2 and 35% of Metal3: at the lane's figures the spine at the notch's inner corner kept 10 overflows after ten rounds. Slew, setup and hold are repaired once more on the global routes, because their wires show the detours around the macros and load the long chains of small gates more than the placement estimate does. Without that repair the lane read 0.8 ns worse at global route than after the clock tree, and at the top a net that ran around ``u_stats`` reached a slew of 5.6 ns. After it, the lane's extracted setup slack comes out 0.15 ns better than at global route.
+The lane routes on Metal2 to Metal5 and the top on Metal2 to TopMetal1. In the lane, global routing leaves out 65% of Metal2, 50% of Metal3 and 15% of each layer above, which keeps Metal2 free for pin access among the dense cells. The top's cells are sparse, and it leaves out 45% of Metal2 and 35% of Metal3: at the lane's figures the spine at the notch's inner corner kept 10 overflows after ten rounds. Slew, setup and hold are repaired once more on the global routes, because their wires show the detours around the macros and load the long chains of small gates more than the placement estimate does. Without that repair the lane read 0.8 ns worse at global route than after the clock tree, and at the top a net that ran around ``u_stats`` reached a slew of 5.6 ns. Even after it, the global routes read the lane pessimistically. In run release-1.1 its worst setup slack was -0.279 ns at global route and +0.579 ns on the extracted layout, with no timing repair in between.
 
 Antenna violations on the global routes get ``sg13g2_antennanp`` diodes, in up to five rounds with a 30% margin on the ratio, and any left after detailed routing get up to two more rounds. The lane's abstract has no antenna figures, so the top's checker can't see a long top net that ends on a gate inside a lane, nor a top gate that a long lane net reaches. The top therefore places a diode beside every lane input pin and beside every top gate that a lane output drives, before global routing.
 

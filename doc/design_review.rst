@@ -20,13 +20,13 @@ A row is closed when a recorded run shows the fix at work, and open otherwise, w
      - serious
      - Fine frequency search on the 64 chip sums in steps of 2^-12 cycles per symbol, with a transform at each step, before the decision.
      - Lane bench run acquire (windows a quarter and a half bin off at -10 dB, MODCOD checked); model study ``model/lane_study.py``
-     - Open. The bench passes in run closure-3, but the study gives 3.2% MODCOD errors over 93,065 locked windows at -10 dB (run record: MODCOD error rate study) against the plan's error rate near 1e-4, listed as ``modcod_error_rate`` in ``signoff/pending``. The best of eight estimator changes tried in the model gives 2.6e-4 within the estimation budget; that change to the lane RTL is not made.
+     - Open. The bench passes in run release-1.1. Release 1.1's search (paired first stage, outer interpolation, refined frequency) gives 3.78e-4 MODCOD errors over 100,409 locked windows at -10 dB (95% interval 2.68e-4 to 5.19e-4), against 3.28e-2 for release 1.0 on the same windows and the plan's error rate near 1e-4 (run record: Estimator release 1.1, run A). It stays listed as ``modcod_error_rate`` in ``signoff/pending``: 16 of the 38 errors are polarity errors (row R2) and 15 are half-turn aliases of windows whose coarse frequency is 1,250 units or more off (row E2).
    * - R2
      - The codeword's polarity looks like a phase of pi. With only a few known symbols at -10 dB it is wrong in about one header in five.
      - serious
      - 68 known symbols and 64 chips of 13 symbols. The index comes from the coefficient magnitude and the polarity from the known part.
      - Lane bench runs polarity and acquire (both polarities of several codewords at -10 dB); model study of the MODCOD error rate
-     - Open. The bench passes in run closure-3. The study separates the two: 35 of the 2,951 errors are polarity errors, close to the 3.5e-4 that the residual frequency error allows, and the 68 known symbols bound the polarity error rate at 1.13e-4 even with a perfect phase reference (run record: MODCOD error rate study). A study that gives the polarity error rate on its own, near 1e-4, would close it.
+     - Open. The bench passes in run release-1.1. In the estimator comparison's run A, 16 of the 100,409 locked windows at -10 dB have a wrong polarity with the right index (1.6e-4), against a bound of 1.13e-4 that the 68 known symbols set even with a perfect phase reference (run record: MODCOD error rate study). The refined frequency took the residual error from 6.65 to 4.26 units RMS, which leaves little for a better estimator to win.
    * - R3
      - Rotating the broadcast reference makes every datapath a full complex multiplier, about 21,000 cells for 16 datapaths.
      - serious
@@ -127,8 +127,8 @@ A row is closed when a recorded run shows the fix at work, and open otherwise, w
      - The report write-back added the high half of the due time in the cycle that issues the write, on the route from the report arbiter's holding register past ``u_stats`` to ``u_ctx``'s pin registers (setup -0.413 ns at sign-off, run hub-route). With the sum registered a cycle earlier, a write to ``INTERVAL`` in the cycle in which the report is picked applies to the next report and no longer to this one, and the stamp must be in the holding register one edge before ``rec_valid`` rises.
      - minor
      - The sum is registered before the write. The specification now says that a report takes ``INTERVAL`` from the cycle before it is picked. The stamp is in the record's second and third beats, which arrive at least three edges before the last one.
-     - Review simulation of the old and the new scheduler side by side, driven by the report arbiter and four lane report units: 1.6 million cycles over four seeds with no difference in any output or ``u_ctx`` pin while ``INTERVAL`` is steady at the pick, and differences exactly at the writes whose ``INTERVAL`` changed in the pick cycle. Top bench, all runs; top sign-off run closure-3.
-     - Open. The top bench passes on the change and the top's sign-off run of closure-3 passes its slack check (+0.485 ns). The review simulation is not part of the bench, and the bench does not assert that the stamp is steady while a record waits: a checker bound inside the design is refused by the sign-off's design check.
+     - ``make bench-stamp``, which runs ``top_rpt`` and ``top_sched`` on their own and asserts ``rec_valid |-> $stable(rec_beats[79:32])``, checks every due time read back against the stamp and ``INTERVAL``, and has a bad case that moves the stamp to the last beat. Review simulation of the old and the new scheduler side by side, driven by the report arbiter and four lane report units: 1.6 million cycles over four seeds with no difference in any output or ``u_ctx`` pin while ``INTERVAL`` is steady at the pick, and differences exactly at the writes whose ``INTERVAL`` changed in the pick cycle. Top bench, all runs; top sign-off run release-1.1.
+     - Closed. ``make bench-stamp`` passes at three seeds of 20,000 records, and its bad case fails on the assertion (run record: top-level debts of release 1.0). The top bench passes and the top's sign-off run of release-1.1 passes its slack check (+0.247 ns). The review simulation is not part of the bench.
    * - E1
      - Release 1.1 takes the missing neighbour at hypothesis 0 or 7 as a score of zero. The other neighbour's score is never negative, so delta always points inward, and a carrier beyond the centre of bin 0 or 7 gets a larger residual than the f(h*) of release 1.0, never a smaller one. That is the opposite of the reason the specification gives for the rule. A noise-free header at f(7) = 8,960 units has ``s_0`` = 18,378,848 and ``s_-`` = 7,266,936, so delta = -31 and f_c = 8,650. At 1,280 units beyond f(0) or f(7), delta is 6 toward the inside, and the residual of 1,340 falls on the half-turn alias of row E2. Release 1.1 then reports MODCOD 0x29 for 0x2A with the frequency about 2,521 units off, where release 1.0 is exact. At -10 dB, of the windows locked at the right offset 640, 720, 800, 880 and 960 units beyond an outer centre, release 1.1 decodes 32 of 36, 31 of 40, 13 of 37, 2 of 38 and 0 of 35 right, and release 1.0 36, 40, 31, 38 and 35. Inside the outer bins release 1.1 is the better one, with a residual of 40 units for a noise-free header 640 units inside f(0) or f(7), where release 1.0 leaves 640.
      - serious

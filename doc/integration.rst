@@ -60,22 +60,22 @@ The static IR-drop limit of 3% of the supply is split between the levels. The la
      - Run and source
    * - Lane IR drop
      - 1.2%
-     - 0.110%
-     - run hub-route, lane sign-off run (Dacnis-ACQ overview, section "Targets")
+     - 0.070%
+     - run release-1.1, lane sign-off run (run record: release 1.1 sign-off)
    * - Top IR drop
      - 1.8%
-     - ``ir`` check passes, no figure recorded
-     - run hub-route, top sign-off run (run record: hub placement)
+     - 0.317%
+     - run release-1.1, top sign-off run (run record: release 1.1 sign-off)
    * - Lane power
      - 
-     - 22.5 mW on the bench workload
-     - run hub-route, lane sign-off run (``runs/signoff.csv``, ``power_mw``)
+     - 23.5 mW on the bench workload
+     - run release-1.1, lane sign-off run (``runs/signoff.csv``, ``power_mw``)
    * - Top power, four lanes included
      - 
-     - 108.4 mW
-     - run hub-route, top sign-off run (``runs/signoff.csv``, ``power_mw``)
+     - 109.3 mW
+     - run release-1.1, top sign-off run (``runs/signoff.csv``, ``power_mw``)
 
-``runs/signoff.csv`` holds no IR figure for either level, so both IR rows come from the sign-off runs' results as the overview and the run record give them.
+``runs/signoff.csv`` holds no IR figure for either level, so both IR rows come from the sign-off runs' ``ir`` check as the run record gives them. Each is the larger of the drops on ``VDD`` and ``VSS``. Note that the top's power and IR analysis in that run still took each lane at 22.5 mW, the lane's power in run hub-route, and a power and IR run on the same build with each lane at 23.5 mW reads 113.3 mW and 0.319% of drop (run record: Release 1.1 sign-off).
 
 Clocks and resets
 -----------------
@@ -136,7 +136,7 @@ Stream i feeds lane i. ``sym{i}_ready`` is high whenever the core is out of rese
 
 The channelizer's paths outside the pins may take up to 3.5 ns of the 8.695 ns period in both directions, counted from the top's mean register clock, and every minimum is zero, so the top meets hold on its own.
 
-A symbol passes five clocked elements on its way to a capture buffer: the top's pin register, the top's register beside the lane, the lane's input register, the SRAM wrapper's pin register and the macro. If the pin register samples it at edge n, the macro writes it at edge n + 4, in every lane and whatever the gaps in ``sym{i}_valid``. The stage-count check found exactly five for every data, valid and start bit in all four lanes (run checks-1, Dacnis-ACQ project checks).
+A symbol passes five clocked elements on its way to a capture buffer: the top's pin register, the top's register beside the lane, the lane's input register, the SRAM wrapper's pin register and the macro. If the pin register samples it at edge n, the macro writes it at edge n + 4, in every lane and whatever the gaps in ``sym{i}_valid``. The stage-count check found exactly five for every data, valid and start bit in all four lanes (run release-1.1, Dacnis-ACQ project checks).
 
 The time stamp of a window is the top's 48-bit time base T in the cycle in which its start symbol is on the top's pins. T is cleared by the core reset and advances every ``clk`` cycle, and software reads it through ``TIME_LO`` and ``TIME_HI``. The rule is the same for all four streams, so stamps from different lanes compare directly. For example, two windows whose start symbols are on the pins of streams 0 and 3 in the same cycle get the same stamp.
 
@@ -153,7 +153,7 @@ APB3 runs on ``pclk`` with 0 to 9.0 ns outside the pins and 20 fF on each output
 Scan
 ----
 
-The top has 21 scan ports. Bits 0 to 15 carry the lanes' own chains through the top, and bits 16 to 20 the top's chains. Chain lengths are those of run hub-route (Dacnis-ACQ overview, section "Targets").
+The top has 21 scan ports. Bits 0 to 15 carry the lanes' own chains through the top, and bits 16 to 20 the top's chains. Chain lengths are those of run release-1.1 (run record: release 1.1 sign-off).
 
 .. list-table::
    :header-rows: 1
@@ -164,20 +164,20 @@ The top has 21 scan ports. Bits 0 to 15 carry the lanes' own chains through the 
      - Flops
    * - 4l to 4l + 3, for lane l = 0 to 3
      - chains 0 to 3 of ``u_lane{l}``, in bit order
-     - ``clk``, with five lockup latches in each lane between clock-gate branches
-     - 629 or 630 each
+     - ``clk``, with six lockup latches in each lane between clock-gate branches
+     - 866 or 867 each
    * - 16 to 19
      - the top's ``clk`` chains
      - ``clk``
-     - 445 or 446 each
+     - 457 or 458 each
    * - 20
      - the top's ``pclk`` chain
      - ``pclk``
      - 87
 
-To shift, the tester sets ``test_mode`` and ``scan_en`` to 1, holds ``rst_n`` and ``presetn`` high, and runs both clocks at 40 ns (25 MHz). With ``test_mode`` set the reset synchronizers are bypassed, so a low reset pin would clear the chains. A bit needs as many cycles as its chain has flops to pass from ``scan_in`` to ``scan_out``, so a full load takes 630 cycles (25.2 us). In ``shift`` every data port has 0 to 10 ns outside the pin, and scan bit 20 counts from ``pclk``. In ``func`` the scan ports have 0 to 3.5 ns. The order of the elements in every chain is in the chain listing (``4_scan.chains``) that the scan stage writes for each level.
+To shift, the tester sets ``test_mode`` and ``scan_en`` to 1, holds ``rst_n`` and ``presetn`` high, and runs both clocks at 40 ns (25 MHz). With ``test_mode`` set the reset synchronizers are bypassed, so a low reset pin would clear the chains. A bit needs as many cycles as its chain has flops to pass from ``scan_in`` to ``scan_out``, so a full load takes 867 cycles (34.68 us). In ``shift`` every data port has 0 to 10 ns outside the pin, and scan bit 20 counts from ``pclk``. In ``func`` the scan ports have 0 to 3.5 ns. The order of the elements in every chain is in the chain listing (``4_scan.chains``) that the scan stage writes for each level.
 
-The shift simulation walks every chain through the netlist and shifts a pattern of length L + 96 through it. That is 25 chains in all, the lane's four on its own netlist and the top's 21 with the lanes inside, and all 25 shifted correctly on the routed netlists of run hub-route (Dacnis-ACQ project checks, section "Last run"). The simulation has no delays. Shift timing is judged by the ``shift`` mode of the sign-off timing, and capture and fault coverage have not been checked.
+The shift simulation walks every chain through the netlist and shifts a pattern of length L + 96 through it. That is 25 chains in all, the lane's four on its own netlist and the top's 21 with the lanes inside, and all 25 shifted correctly on the routed netlists of run release-1.1 (Dacnis-ACQ project checks, section "Last run"). The simulation has no delays. Shift timing is judged by the ``shift`` mode of the sign-off timing, and capture and fault coverage have not been checked.
 
 Hand-off views
 --------------

@@ -246,7 +246,7 @@ Every input is driven by ``sg13g2_buf_2`` and every output loaded with 10 fF, ex
 Clock pin
 ---------
 
-The lane builds its own clock tree from an ``sg13g2_buf_16`` root with ``sg13g2_buf_4`` and ``sg13g2_buf_8``. Each corner's Liberty view gives the tree's insertion delay as ``max_clock_tree_path`` on ``clk``, and the top's tree builder reaches each lane's ``clk`` pin that much earlier than the top's own registers. A view is written in a session with only its corner loaded, from the routed lane and its extracted parasitics with the clock propagated, without the SDC's driving cells and derates, because the top applies its own, and with the slew that the top's tree gives the ``clk`` pin (0.52 ns at slow, 0.40 ns at typical and 0.29 ns at fast), because the views' clock-to-output arcs do not follow that slew.
+The lane builds its own clock tree from an ``sg13g2_buf_16`` root with ``sg13g2_buf_4`` and ``sg13g2_buf_8``. Each corner's Liberty view gives the tree's insertion delay as ``max_clock_tree_path`` on ``clk``, and the top's tree builder reaches each lane's ``clk`` pin that much earlier than the top's own registers. A view is written in a session with only its corner loaded, from the routed lane and its extracted parasitics with the clock propagated, without the SDC's driving cells and derates, because the top applies its own, and with a slew at ``clk`` close to what the top's tree gives the pin (0.52 ns at slow, 0.40 ns at typical and 0.29 ns at fast), because the views' clock-to-output arcs do not follow that slew.
 
 .. list-table::
    :header-rows: 1
@@ -258,21 +258,46 @@ The lane builds its own clock tree from an ``sg13g2_buf_16`` root with ``sg13g2_
      - Measured in the chip: ``clk`` to the lane's registers, mean and max
    * - slow, 1.08 V, 125 C
      - ``acq_lane_slow.lib``
-     - 1.715 ns
-     - 1.827 to 1.867 ns, slew 0.515 to 0.567 ns
-     - 1.575 to 1.589 ns, 1.749 to 1.763 ns
+     - 1.850 ns
+     - 1.887 to 1.924 ns, slew 0.453 to 0.487 ns
+     - 1.775 to 1.784 ns, 1.876 to 1.886 ns
    * - typical, 1.20 V, 25 C
      - ``acq_lane_typ.lib``
-     - 1.098 ns
+     - 1.188 ns
      - not measured
      - not measured
    * - fast, 1.32 V, -40 C (SRAMs at -55 C)
      - ``acq_lane_fast.lib``
-     - 0.759 ns
-     - 0.849 to 0.880 ns, slew 0.273 to 0.318 ns
-     - 0.667 to 0.676 ns, 0.754 to 0.763 ns
+     - 0.826 ns
+     - 0.930 to 0.960 ns, slew 0.227 to 0.271 ns
+     - 0.751 to 0.760 ns, 0.817 to 0.825 ns
 
-The views' figures come from the lane of run closure-3, and the chip's from ``make clock-structure`` on the same run, which times the four lanes flat in the top. The chip figures span the four instances. The lane's registers are reached 1.749 to 1.763 ns after its ``clk`` pin at slow, against 1.636 ns for the lane timed alone with an ideal edge; the difference is the slew at the pin. Hold across the lane boundary is signed off by flat timing, because the views carry the late clock-to-output delay for both edges.
+The views' figures come from the lane of run release-1.1, and the chip's from ``make clock-structure`` on the same run, which times the four lanes flat in the top. The chip figures span the four instances. The lane's registers are reached 1.876 to 1.886 ns after its ``clk`` pin at slow, against 1.774 ns for the lane timed alone with an ideal edge, and the difference is the slew at the pin. In this run the top's tree gives the pins a little less slew than the views were written at, so the views' clock-to-output delays err late.
+
+``make lane-ports`` compares the views with the flat chip at eight ports of every lane, at slow and fast (128 rows). The difference is the flat chip's figure minus the view's, so a negative difference on an output or a positive one on a setup constraint means that the top's own timing is the more pessimistic. In run release-1.1 it gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port figure
+     - Slow (ns)
+     - Fast (ns)
+   * - Outputs, late clock to output (``rpt_data``, ``rpt_valid``, ``ctx_req_valid``, ``sym_ready``)
+     - -0.104 to -0.059
+     - -0.077 to -0.045
+   * - Outputs, early clock to output
+     - -1.696 to -0.072
+     - -0.689 to -0.048
+   * - Inputs, setup constraint (``ctx_rsp_data``, ``cfg_wdata``, ``sym_data``)
+     - +0.199 to +0.544
+     - +0.096 to +0.207
+   * - Inputs, hold constraint
+     - -0.244 to +0.027
+     - -0.094 to -0.003
+
+Every setup figure of the views lies on the safe side of the flat chip's, but not every hold figure. The views carry the late delay for both edges, so the top reads hold on lane outputs up to 1.7 ns better than the flat chip, and an input's hold constraint can read up to 0.027 ns better (``u_lane2``'s ``cfg_wdata[0]`` at slow). Hold across the lane boundary is therefore signed off by flat timing, which passes with +0.230 ns at the fast corner (``u_lane0``) in run release-1.1.
+
+The port figures do not cover the top's side of a path. On the chip's worst setup path, from lane 1's ``rpt_data[12]`` to ``u_report.rec_beats[44]``, the flat chip reaches the lane pin 0.037 ns earlier than the view does, but it also clocks the capturing register 0.024 ns earlier, and its slack ends at +0.235 ns against the top's own +0.247 ns. Flat timing is therefore the figure that counts for every path through a lane pin.
 
 Instances
 ---------
@@ -520,7 +545,7 @@ The context, report and configuration buses meet the hub register in the corner.
 
 The worst case is lane 1's configuration group, as in the constraints document. Its input takes 1.05 x (0.41 + 1.880 x 1.25 + 0.3) = 3.21 ns, against the constraints document's 1,910 um and 3.2 ns.
 
-Note that H is where the context bus ends. The report arbiter and the register file sit below ``u_stats``, in the middle of the corner, so the report and configuration routes are longer than the table shows. From the point under ``u_stats``'s pin edge at the corner's east edge, (1,002.24, 1,486.56), lane 1's report group is 1,992.8 um away (3.34 ns out) and its configuration group 2,191.9 um (3.62 ns in), both still inside 4.0 ns. The flat timing of run hub-route misses setup by 0.298 ns through ``u_lane1``, from its ``u_ctx.process_buffer`` to the top's ``u_report.rec_beats``, which is on the report bus (``signoff/pending``, entry ``flat_timing``).
+Note that H is where the context bus ends. The report arbiter and the register file sit below ``u_stats``, in the middle of the corner, so the report and configuration routes are longer than the table shows. From the point under ``u_stats``'s pin edge at the corner's east edge, (1,002.24, 1,486.56), lane 1's report group is 1,992.8 um away (3.34 ns out) and its configuration group 2,191.9 um (3.62 ns in), both still inside 4.0 ns. The flat timing of run hub-route missed setup by 0.298 ns through ``u_lane1``, from its ``u_ctx.process_buffer`` to the top's ``u_report.rec_beats``, which is on the report bus. In run release-1.1 the same bus carries the chip's worst setup path, from ``u_lane1``'s ``u_report.beat[2]`` to ``u_report.rec_beats[44]``, which passes flat with +0.235 ns.
 
 Reset
 ~~~~~

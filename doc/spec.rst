@@ -131,13 +131,13 @@ Lock
    The lane locks when best * 8,192 > threshold * sum, where threshold is the 16-bit register ``LOCK_THRESHOLD`` in units of 1/16, or the carrier's own threshold from its context when that is non-zero (an 8-bit value, also in units of 1/16). The threshold is taken when the window is granted. In words, the best score must exceed threshold times the mean score. The default is 28 (1.75).
 
 Interpolation
-   With the best at offset o* and hypothesis h*, ``lane_peak`` reads back s_- = score(o*, h* - 1) and s_+ = score(o*, h* + 1) and computes, with s_0 the best and D = 2 s_0 - s_- - s_+,
+   With the best at offset o* and hypothesis h*, ``lane_peak`` reads back s\_- = score(o*, h* - 1) and s\_+ = score(o*, h* + 1) and computes, with s_0 the best and D = 2 s_0 - s\_- - s\_+,
 
-      delta = sign(s_+ - s_-) * floor(128 * abs(s_+ - s_-) / D)
+      delta = sign(s\_+ - s\_-) * floor(128 * abs(s\_+ - s\_-) / D)
 
    in units of 1/256 of a bin. delta is 0 when D is 0, and its magnitude never exceeds 128. The coarse frequency is f_c = f(h*) + 10 * delta in units of 2^-16 cycles per symbol, since a bin is 2,560 units.
 
-   At h* = 0 there is no s_-, and at h* = 7 no s_+. The missing neighbour is taken as the mean score, floor(sum / 512), and delta is then kept only when it points inward (positive at h* = 0, negative at h* = 7) and its magnitude is at least 32. Otherwise delta is 0 and f_c is the outer bin's centre. The mean score stands for the noise floor, which the parabola otherwise cancels between the two neighbours. A carrier exactly on an outer centre gives an inward delta of about 31 in this way, since the score a bin away is about 0.39 of the peak, so a smaller or outward delta marks a carrier beyond the centre, where the centre itself is the better estimate. With a zero in place of the missing score the interpolation always pulled such carriers inward, by about 600 units at -10 dB, out of the fine search's reach (Dacnis-ACQ design review, row E1).
+   At h* = 0 there is no s\_-, and at h* = 7 no s\_+. The missing neighbour is taken as the mean score, floor(sum / 512), and delta is then kept only when it points inward (positive at h* = 0, negative at h* = 7) and its magnitude is at least 32. Otherwise delta is 0 and f_c is the outer bin's centre. The mean score stands for the noise floor, which the parabola otherwise cancels between the two neighbours. A carrier exactly on an outer centre gives an inward delta of about 31 in this way, since the score a bin away is about 0.39 of the peak, so a smaller or outward delta marks a carrier beyond the centre, where the centre itself is the better estimate. With a zero in place of the missing score the interpolation always pulled such carriers inward, by about 600 units at -10 dB, out of the fine search's reach (Dacnis-ACQ design review, row E1).
 
 Estimation
 ~~~~~~~~~~
@@ -163,18 +163,18 @@ Fine frequency search
    The second stage compares mag and gives the winning step t* and Walsh index i*.
 
 Walsh index and frequency
-   The second stage's winner is refined by a parabola through the winning index's stored values at the steps either side. With m_- = v(t* - 1, i*), m_0 = v(t*, i*), m_+ = v(t* + 1, i*) and D = 2 m_0 - m_- - m_+, the correction is
+   The second stage's winner is refined by a parabola through the winning index's stored values at the steps either side. With m\_- = v(t* - 1, i*), m_0 = v(t*, i*), m\_+ = v(t* + 1, i*) and D = 2 m_0 - m\_- - m\_+, the correction is
 
-      c = sign(m_+ - m_-) * floor(8 * abs(m_+ - m_-) / D)
+      c = sign(m\_+ - m\_-) * floor(8 * abs(m\_+ - m\_-) / D)
 
-   in units of 2^-16 cycles per symbol. c is 0 when t* is -5 or 5, or when D is 0. Since the winner's magnitude is at least that of its index at both neighbouring steps, D is never below abs(m_+ - m_-), so abs(c) never exceeds 8. The frequency estimate is f_e = f_c + F1 + 16 t* + c, and the Walsh index is i*. The correction cuts the residual frequency error from 6.5 to 4.2 units RMS at -10 dB (MODCOD error rate study, run C), which keeps the 68 known symbols coherent with the codeword in the pilot pass.
+   in units of 2^-16 cycles per symbol. c is 0 when t* is -5 or 5, or when D is 0. Since the winner's magnitude is at least that of its index at both neighbouring steps, D is never below abs(m\_+ - m\_-), so abs(c) never exceeds 8. The frequency estimate is f_e = f_c + F1 + 16 t* + c, and the Walsh index is i*. The correction cuts the residual frequency error from 6.5 to 4.2 units RMS at -10 dB (MODCOD error rate study, run C), which keeps the 68 known symbols coherent with the codeword in the pilot pass.
 
    Of the changes to the search that the MODCOD error rate study tried, the paired first stage, the interpolation at the outer hypotheses and the correction c are used. They need no extra search step. A partner step a quarter turn from the winner and a half-turn check on the known part gained only within the study's 95% intervals, for another search step, two more passes over the known part and four more products, and are not used.
 
 Polarity, phase and MER
    With the Walsh index known, the whole header is known but for its polarity, so it serves as 900 pilots. The lane reads the header again, rotates it by -(f_e * k) mod 2^16 and forms u(k) = z * conj(r(k)). It accumulates three sums: K = sum of u(k) over the known part (k < 68), C = sum of u(k) * (-1)^parity(i* and c) over the chips (c = (k - 68) / 13), and S2 = sum of (u_I^2 + u_Q^2) over all 900 symbols. The polarity q is 1 when C_I * K_I + C_Q * K_Q < 0, and 0 otherwise, and the MODCOD is ``{i*[5:0], q}``. Deciding the polarity here, at the final frequency, keeps the 68 known symbols coherent. S1 = K + C when q is 0 and K - C when q is 1, which is the sum of u(k) * conj(c(k)).
 
-   With N = 900, the signal power is |S1|^2 / N^2 and the error power S2 / N minus that, so the MER is num / den with num = S1_I^2 + S1_Q^2 and den = 900 * S2 - num. The lane reports it in units of 1/16 dB as 3 * (L(num) - L(den)), where L(x) = 16 * msb(x) + the four bits below the most significant set bit (zeros below bit 0), and L(0) = 0. When den is zero or negative the MER is 32,767, and otherwise when num is zero it is -32,768. Note that the factor 3 stands for 10 log10(2) = 3.01 dB an octave, and the piecewise-linear L is within 0.09 of log2, so the figure is within about 0.3 dB of the true MER.
+   With N = 900, the signal power is ``|S1|^2 / N^2`` and the error power S2 / N minus that, so the MER is num / den with num = S1_I^2 + S1_Q^2 and den = 900 * S2 - num. The lane reports it in units of 1/16 dB as 3 * (L(num) - L(den)), where L(x) = 16 * msb(x) + the four bits below the most significant set bit (zeros below bit 0), and L(0) = 0. When den is zero or negative the MER is 32,767, and otherwise when num is zero it is -32,768. Note that the factor 3 stands for 10 log10(2) = 3.01 dB an octave, and the piecewise-linear L is within 0.09 of log2, so the figure is within about 0.3 dB of the true MER.
 
    The phase is the angle of S1, in units of 2^-16 cycle, from a CORDIC in vectoring mode. If S1_I < 0, (x, y) = (-S1_I, -S1_Q) and the angle starts at 32,768, otherwise (x, y) = S1 and the angle starts at 0. Then for i from 0 to 13, if y >= 0 the lane sets x = x + (y >>> i), y = y - (x >>> i) and adds A(i) to the angle, and otherwise x = x - (y >>> i), y = y + (x >>> i) and subtracts A(i), where both updates use the old x and y and A(i) = round(65,536 * atan(2^-i) / (2 pi)). The result is taken mod 2^16. Since S1 averages over the header, it is the carrier phase at the header's centre, referred to the first symbol by the estimated frequency. A residual frequency error r moves it by about 449.5 r.
 

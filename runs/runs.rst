@@ -200,4 +200,55 @@ One row a run that decided something. Setup and hold are the worst slack at the 
      - 4,832,319, 54%
      - Closure of both levels
 
+   * - r11a
+     - a974361 with the frozen-outline settings
+     - ``acq_lane``
+     - global route
+     - -0.110 / -0.452 (global route)
+     - n.r.
+     - 0
+     - 
+     - n.r., 69% (61.74% at the start)
+     - Release 1.1 sign-off
+   * - r11b
+     - content of a8a5066 to d4b1553
+     - ``acq_lane``
+     - GDS, checks and sign-off run (SIGNOFF FAIL: record alone, figures against closure-3's)
+     - +0.579 / 0 (flow, extracted); +0.705 sign-off
+     - +0.378 / +0.110 (flow); +0.127 sign-off
+     - 0
+     - 0
+     - 693,563, 69%
+     - Release 1.1 sign-off
+   * - r11b
+     - content of a8a5066 to d4b1553
+     - ``dacnis_acq``
+     - GDS, checks and sign-off run (SIGNOFF FAIL: record, and levels because the lane's run failed)
+     - +0.206 / 0 (flow, extracted); +0.247 sign-off
+     - +0.379 / +0.105 (flow); +0.118 sign-off
+     - 0
+     - 0
+     - 4,833,892, 54%
+     - Release 1.1 sign-off
+   * - release-1.1
+     - d4b1553
+     - ``acq_lane``
+     - ``make signoff`` from a clean checkout (SIGNOFF PASS, 29 checks)
+     - +0.579 / 0 (flow, extracted); +0.705 sign-off
+     - +0.378 / +0.110 (flow); +0.127 sign-off
+     - 0
+     - 0
+     - 693,563, 69% (61.77% at the start)
+     - Release 1.1 sign-off
+   * - release-1.1
+     - d4b1553
+     - ``dacnis_acq``
+     - ``make signoff`` from a clean checkout (SIGNOFF PASS, 30 checks)
+     - +0.206 / 0 (flow, extracted); +0.247 sign-off
+     - +0.379 / +0.105 (flow); +0.118 sign-off
+     - 0
+     - 0
+     - 4,833,892, 54%
+     - Release 1.1 sign-off
+
 n.r. means not recorded. The hold misses before the clock tree are all SRAM inputs fed straight from the wrapper's pin registers, as the specification expects (about 0.65 ns of delay a pin is still to be added).

@@ -1,39 +1,39 @@
 name,figure,value
 acq_lane,bench_datapaths,8
-acq_lane,bench_est_cycles,20023
+acq_lane,bench_est_cycles,20033
 acq_lane,bench_sweep_cycles,57998
-acq_lane,cell_area_um2,358433
+acq_lane,cell_area_um2,454404
 acq_lane,core_area_um2,1.00394e+06
 acq_lane,die_area_um2,1.0191e+06
 acq_lane,excepted_endpoints,0
 acq_lane,exceptions,3
-acq_lane,hold_slack_ns,0.126982
+acq_lane,hold_slack_ns,0.127082
 acq_lane,period_ns,8.695
-acq_lane,power_mw,22.2034
-acq_lane,setup_slack_ns,0.732948
+acq_lane,power_mw,23.4763
+acq_lane,setup_slack_ns,0.704695
 acq_lane,sweep_work,463984
-acq_lane,synth_cells,18923
-acq_lane,timed_endpoints,11440
-acq_lane,wire_length_um,899287
+acq_lane,synth_cells,21817
+acq_lane,timed_endpoints,15239
+acq_lane,wire_length_um,1.12972e+06
 dacnis_acq,bench_aimed_clears,24
 dacnis_acq,bench_aimed_resets,8
 dacnis_acq,bench_clears_after_update,19
 dacnis_acq,bench_clears_before_update,5
-dacnis_acq,bench_clears_inside_update,10
+dacnis_acq,bench_clears_inside_update,12
 dacnis_acq,bench_cycles,2.65791e+06
 dacnis_acq,bench_cycles_per_window,58079
 dacnis_acq,bench_resets_inside_report,5
 dacnis_acq,bench_windows_per_lane_per_mcycle,17.22
-dacnis_acq,cell_area_um2,305621
+dacnis_acq,cell_area_um2,307194
 dacnis_acq,core_area_um2,8.88177e+06
 dacnis_acq,die_area_um2,8.88177e+06
 dacnis_acq,excepted_endpoints,324
 dacnis_acq,exceptions,9
-dacnis_acq,hold_slack_ns,0.128713
+dacnis_acq,hold_slack_ns,0.11837
 dacnis_acq,max_delays_ns,8.695
 dacnis_acq,period_ns,8.695
-dacnis_acq,power_mw,109.202
-dacnis_acq,setup_slack_ns,0.484728
+dacnis_acq,power_mw,109.277
+dacnis_acq,setup_slack_ns,0.24663
 dacnis_acq,synth_cells,8144
 dacnis_acq,timed_endpoints,9577
-dacnis_acq,wire_length_um,2.05709e+06
+dacnis_acq,wire_length_um,2.09391e+06
