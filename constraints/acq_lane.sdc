@@ -9,8 +9,11 @@ if {[info exists ::SIGNOFF_MODE]} {
 }
 if {$mode ni {func shift}} { error "acq_lane.sdc: unknown mode $mode" }
 
-# core clock
-set period [expr {$mode eq "shift" ? 40.0 : 8.695}]
+# core clock: in func the core period of the design description (one
+# place for the level), in shift the 25 MHz shift clock
+source constraints/core_period.tcl
+set core_period [core_period designs/acq_lane.json]
+set period [expr {$mode eq "shift" ? 40.0 : $core_period}]
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 0.25 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]

@@ -9,9 +9,12 @@ if {[info exists ::SIGNOFF_MODE]} {
 }
 if {$mode ni {func shift}} { error "dacnis_acq.sdc: unknown mode $mode" }
 
-# clocks
+# clocks: in func the core period of the design description (one place
+# for the level), which also bounds the reset inputs and the APB crossing
+source constraints/core_period.tcl
+set core_period [core_period designs/dacnis_acq.json]
 if {$mode eq "func"} {
-  create_clock -name clk -period 8.695 [get_ports clk]
+  create_clock -name clk -period $core_period [get_ports clk]
   create_clock -name pclk -period 20.0 [get_ports pclk]
 } else {
   create_clock -name clk -period 40.0 [get_ports clk]
@@ -104,7 +107,7 @@ if {$mode eq "func"} {
   set_input_delay {*}$apb_outside 0.0 [get_ports presetn]
   # The resets are asserted asynchronously and reach only the first stage
   # of each domain's synchronizer, so they get a bound in place of a budget.
-  set_max_delay 8.695 -ignore_clock_latency -from $resets
+  set_max_delay $core_period -ignore_clock_latency -from $resets
   # a synchronizer's first stage needs no hold check on its input
   set_false_path -hold -from $resets
 } else {
@@ -127,8 +130,8 @@ if {$mode eq "func"} {
 # handshake. Two-stage synchronizers take the control, and the address and
 # data stay in holding registers while it crosses, so every crossing path is
 # bounded to one core period.
-set_max_delay 8.695 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
-set_max_delay 8.695 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk] ;# and back
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk] ;# and back
 # held data and synchronizer inputs need no hold check across the crossing
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk] ;# and back

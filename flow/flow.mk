@@ -34,8 +34,11 @@ LANE_GDS := $(KIT_GDS) $(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_512x32_c2_bm_bis
 TOP_GDS := $(LANE_BUILD)/6_final.gds $(KIT_GDS) $(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
 KLAYOUT ?= klayout
 
-SYNTH_SCRIPTS := flow/synth.tcl flow/abc.script flow/unit_cells.py flow/design_sources.py
+SYNTH_SCRIPTS := flow/synth.tcl flow/abc.script flow/unit_cells.py flow/design_sources.py constraints/core_period.tcl
 SESSION_SCRIPTS := flow/open.tcl flow/rc.tcl
+# Each SDC takes the core period from its level's design description
+LANE_SDC := constraints/acq_lane.sdc constraints/core_period.tcl $(LANE_DESIGN) /opt/signoff/sdc.tcl
+TOP_SDC := constraints/dacnis_acq.sdc constraints/core_period.tcl $(TOP_DESIGN) /opt/signoff/sdc.tcl
 
 # The top takes the routed lane's views whenever the full flow is built,
 # and the placed lane's otherwise, which keeps CI's early runs short. The
@@ -88,19 +91,19 @@ lane-pdn: lane-floorplan
 
 lane-place: lane-pdn
 	$(FLOW_STAMP) $(LANE_BUILD)/4_place \
-	  --inputs $(LANE_BUILD)/3_pdn.odb flow/place.tcl constraints/acq_lane.sdc /opt/signoff/sdc.tcl flow/acq_lane/settings.tcl $(SESSION_SCRIPTS) $(LANE_KIT) \
+	  --inputs $(LANE_BUILD)/3_pdn.odb flow/place.tcl $(LANE_SDC) flow/acq_lane/settings.tcl $(SESSION_SCRIPTS) $(LANE_KIT) \
 	  --outputs $(LANE_BUILD)/4_place.odb \
 	  -- $(LANE_ENV) $(OPENROAD) -no_init -exit flow/place.tcl
 
 lane-cts: lane-$(CTS_FROM)
 	$(FLOW_STAMP) $(LANE_BUILD)/5_cts \
-	  --inputs $(LANE_BUILD)/4_$(CTS_FROM).odb flow/cts.tcl constraints/acq_lane.sdc /opt/signoff/sdc.tcl flow/acq_lane/settings.tcl $(SESSION_SCRIPTS) $(LANE_KIT) \
+	  --inputs $(LANE_BUILD)/4_$(CTS_FROM).odb flow/cts.tcl $(LANE_SDC) flow/acq_lane/settings.tcl $(SESSION_SCRIPTS) $(LANE_KIT) \
 	  --outputs $(LANE_BUILD)/5_cts.odb \
 	  -- $(LANE_ENV) START=4_$(CTS_FROM) $(OPENROAD) -no_init -exit flow/cts.tcl
 
 lane-grt: lane-cts
 	$(FLOW_STAMP) $(LANE_BUILD)/6_grt \
-	  --inputs $(LANE_BUILD)/5_cts.odb flow/grt.tcl constraints/acq_lane.sdc /opt/signoff/sdc.tcl flow/acq_lane/settings.tcl $(SESSION_SCRIPTS) $(LANE_KIT) \
+	  --inputs $(LANE_BUILD)/5_cts.odb flow/grt.tcl $(LANE_SDC) flow/acq_lane/settings.tcl $(SESSION_SCRIPTS) $(LANE_KIT) \
 	  --outputs $(LANE_BUILD)/6_grt.odb $(LANE_BUILD)/6_grt.guide \
 	  -- $(LANE_ENV) $(OPENROAD) -no_init -exit flow/grt.tcl
 
@@ -112,13 +115,13 @@ lane-route: lane-grt
 
 lane-eco: lane-route
 	$(FLOW_STAMP) $(LANE_BUILD)/6_eco \
-	  --inputs $(LANE_BUILD)/6_route.odb flow/eco.tcl flow/eco_round.tcl flow/extract.tcl constraints/acq_lane.sdc /opt/signoff/sdc.tcl flow/acq_lane/settings.tcl $(SESSION_SCRIPTS) $(LANE_KIT) \
+	  --inputs $(LANE_BUILD)/6_route.odb flow/eco.tcl flow/eco_round.tcl flow/extract.tcl $(LANE_SDC) flow/acq_lane/settings.tcl $(SESSION_SCRIPTS) $(LANE_KIT) \
 	  --outputs $(LANE_BUILD)/6_eco.odb \
 	  -- $(LANE_ENV) $(OPENROAD) -no_init -exit flow/eco.tcl
 
 lane-final: lane-eco
 	$(FLOW_STAMP) $(LANE_BUILD)/6_final \
-	  --inputs $(LANE_BUILD)/6_eco.odb flow/final.tcl constraints/acq_lane.sdc /opt/signoff/sdc.tcl flow/acq_lane/settings.tcl $(SESSION_SCRIPTS) $(LANE_KIT) \
+	  --inputs $(LANE_BUILD)/6_eco.odb flow/final.tcl $(LANE_SDC) flow/acq_lane/settings.tcl $(SESSION_SCRIPTS) $(LANE_KIT) \
 	  --outputs $(LANE_BUILD)/6_final.odb $(LANE_BUILD)/6_final.def $(LANE_BUILD)/6_final.v $(foreach corner,slow typ fast,$(LANE_BUILD)/6_final_$(corner).spef) \
 	  -- $(LANE_ENV) $(OPENROAD) -no_init -exit flow/final.tcl
 
@@ -134,7 +137,7 @@ lane-views: $(LANE_VIEW_STAGE)
 	for corner in slow typ fast; do \
 	  $(FLOW_STAMP) $(LANE_BUILD)/5_views_$$corner \
 	    --inputs $(LANE_BUILD)/$(LANE_VIEW_SOURCE).odb $(if $(filter 6_final,$(LANE_VIEW_SOURCE)),$(LANE_BUILD)/6_final_$$corner.spef) \
-	      flow/views.tcl flow/acq_lane/clock_pin.tcl constraints/acq_lane.sdc /opt/signoff/sdc.tcl flow/acq_lane/settings.tcl $(SESSION_SCRIPTS) $(LANE_KIT) \
+	      flow/views.tcl flow/acq_lane/clock_pin.tcl $(LANE_SDC) flow/acq_lane/settings.tcl $(SESSION_SCRIPTS) $(LANE_KIT) \
 	    --outputs $(LANE_BUILD)/acq_lane_$$corner.lib \
 	    -- $(LANE_ENV) CORNER=$$corner VIEW_SOURCE=$(LANE_VIEW_SOURCE) $(OPENROAD) -no_init -exit flow/views.tcl || exit 1; \
 	done
@@ -160,19 +163,19 @@ top-pdn: top-floorplan
 
 top-place: top-pdn
 	$(FLOW_STAMP) $(TOP_BUILD)/4_place \
-	  --inputs $(TOP_BUILD)/3_pdn.odb $(LANE_VIEWS) flow/place.tcl flow/dacnis_acq/regions.tcl constraints/dacnis_acq.sdc /opt/signoff/sdc.tcl flow/dacnis_acq/settings.tcl $(SESSION_SCRIPTS) $(TOP_KIT) \
+	  --inputs $(TOP_BUILD)/3_pdn.odb $(LANE_VIEWS) flow/place.tcl flow/dacnis_acq/regions.tcl $(TOP_SDC) flow/dacnis_acq/settings.tcl $(SESSION_SCRIPTS) $(TOP_KIT) \
 	  --outputs $(TOP_BUILD)/4_place.odb \
 	  -- $(TOP_ENV) $(OPENROAD) -no_init -exit flow/place.tcl
 
 top-cts: top-$(CTS_FROM)
 	$(FLOW_STAMP) $(TOP_BUILD)/5_cts \
-	  --inputs $(TOP_BUILD)/4_$(CTS_FROM).odb $(LANE_VIEWS) flow/cts.tcl constraints/dacnis_acq.sdc /opt/signoff/sdc.tcl flow/dacnis_acq/settings.tcl $(SESSION_SCRIPTS) $(TOP_KIT) \
+	  --inputs $(TOP_BUILD)/4_$(CTS_FROM).odb $(LANE_VIEWS) flow/cts.tcl $(TOP_SDC) flow/dacnis_acq/settings.tcl $(SESSION_SCRIPTS) $(TOP_KIT) \
 	  --outputs $(TOP_BUILD)/5_cts.odb \
 	  -- $(TOP_ENV) START=4_$(CTS_FROM) $(OPENROAD) -no_init -exit flow/cts.tcl
 
 top-grt: top-cts
 	$(FLOW_STAMP) $(TOP_BUILD)/6_grt \
-	  --inputs $(TOP_BUILD)/5_cts.odb $(LANE_VIEWS) flow/grt.tcl constraints/dacnis_acq.sdc /opt/signoff/sdc.tcl flow/dacnis_acq/settings.tcl $(SESSION_SCRIPTS) $(TOP_KIT) \
+	  --inputs $(TOP_BUILD)/5_cts.odb $(LANE_VIEWS) flow/grt.tcl $(TOP_SDC) flow/dacnis_acq/settings.tcl $(SESSION_SCRIPTS) $(TOP_KIT) \
 	  --outputs $(TOP_BUILD)/6_grt.odb $(TOP_BUILD)/6_grt.guide \
 	  -- $(TOP_ENV) $(OPENROAD) -no_init -exit flow/grt.tcl
 
@@ -184,13 +187,13 @@ top-route: top-grt
 
 top-eco: top-route
 	$(FLOW_STAMP) $(TOP_BUILD)/6_eco \
-	  --inputs $(TOP_BUILD)/6_route.odb flow/eco.tcl flow/eco_round.tcl flow/extract.tcl constraints/dacnis_acq.sdc /opt/signoff/sdc.tcl flow/dacnis_acq/settings.tcl $(SESSION_SCRIPTS) $(LANE_VIEWS) $(TOP_KIT) \
+	  --inputs $(TOP_BUILD)/6_route.odb flow/eco.tcl flow/eco_round.tcl flow/extract.tcl $(TOP_SDC) flow/dacnis_acq/settings.tcl $(SESSION_SCRIPTS) $(LANE_VIEWS) $(TOP_KIT) \
 	  --outputs $(TOP_BUILD)/6_eco.odb \
 	  -- $(TOP_ENV) $(OPENROAD) -no_init -exit flow/eco.tcl
 
 top-final: top-eco
 	$(FLOW_STAMP) $(TOP_BUILD)/6_final \
-	  --inputs $(TOP_BUILD)/6_eco.odb $(LANE_VIEWS) flow/final.tcl constraints/dacnis_acq.sdc /opt/signoff/sdc.tcl flow/dacnis_acq/settings.tcl $(SESSION_SCRIPTS) $(TOP_KIT) \
+	  --inputs $(TOP_BUILD)/6_eco.odb $(LANE_VIEWS) flow/final.tcl $(TOP_SDC) flow/dacnis_acq/settings.tcl $(SESSION_SCRIPTS) $(TOP_KIT) \
 	  --outputs $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(foreach corner,slow typ fast,$(TOP_BUILD)/6_final_$(corner).spef) \
 	  -- $(TOP_ENV) $(OPENROAD) -no_init -exit flow/final.tcl
 

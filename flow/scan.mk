@@ -11,13 +11,13 @@ SCAN_CASES := wrong_length broken_chain
 
 lane-scan: lane-place
 	$(FLOW_STAMP) $(LANE_BUILD)/4_scan \
-	  --inputs $(LANE_BUILD)/4_place.odb flow/scan.tcl constraints/acq_lane.sdc /opt/signoff/sdc.tcl flow/acq_lane/settings.tcl $(SESSION_SCRIPTS) $(LANE_KIT) \
+	  --inputs $(LANE_BUILD)/4_place.odb flow/scan.tcl $(LANE_SDC) flow/acq_lane/settings.tcl $(SESSION_SCRIPTS) $(LANE_KIT) \
 	  --outputs $(LANE_BUILD)/4_scan.odb $(LANE_BUILD)/4_scan.v $(LANE_BUILD)/4_scan.chains \
 	  -- $(LANE_ENV) $(OPENROAD) -no_init -exit flow/scan.tcl
 
 top-scan: top-place
 	$(FLOW_STAMP) $(TOP_BUILD)/4_scan \
-	  --inputs $(TOP_BUILD)/4_place.odb $(LANE_VIEWS) flow/scan.tcl constraints/dacnis_acq.sdc /opt/signoff/sdc.tcl flow/dacnis_acq/settings.tcl $(SESSION_SCRIPTS) $(TOP_KIT) \
+	  --inputs $(TOP_BUILD)/4_place.odb $(LANE_VIEWS) flow/scan.tcl $(TOP_SDC) flow/dacnis_acq/settings.tcl $(SESSION_SCRIPTS) $(TOP_KIT) \
 	  --outputs $(TOP_BUILD)/4_scan.odb $(TOP_BUILD)/4_scan.v $(TOP_BUILD)/4_scan.chains \
 	  -- $(TOP_ENV) $(OPENROAD) -no_init -exit flow/scan.tcl
 

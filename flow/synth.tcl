@@ -51,7 +51,9 @@ opt_clean
 # mapping at the slow corner
 dfflibmap -liberty $cells {*}$dont_use_args
 opt
-set period_ps [expr {round($clock_period * 1000)}]
+# the core period of the level's design description, as its SDC reads it
+source constraints/core_period.tcl
+set period_ps [expr {round([core_period $::env(DESIGN)] * 1000)}]
 set constraints $build/abc.constr
 set handle [open $constraints w]
 puts $handle "set_driving_cell sg13g2_buf_4"

@@ -8,7 +8,7 @@
 //                 (rpt_valid), cfg_rdata (cfg_ready)
 module four_state_acq_lane;
 
-  localparam real PERIOD = 8.695;
+  localparam real PERIOD = 8.0;
   localparam int LIMIT_CYCLES = 20000;
   localparam int ANSWER_CYCLES = 200;
 
@@ -196,7 +196,7 @@ endmodule
 //                 access phase of a read that completes without error
 module four_state_dacnis_acq;
 
-  localparam real PERIOD = 8.695;
+  localparam real PERIOD = 8.0;
   localparam real APB_PERIOD = 20.0;
   localparam int LIMIT_CYCLES = 20000;
   localparam int ANSWER_CYCLES = 200;

@@ -85,3 +85,9 @@ scheme = "qualified"
 from = ["u_apb.read_data", "u_apb.fresh"]
 to = ["u_apb.apb_prdata", "u_apb.apb_pslverr"]
 reason = "held in clk registers while the acknowledge is high; captured in pclk only when the synchronized acknowledge rises"
+
+# Release 1.2 is the 125 MHz grade: the core period of the design
+# description is held at 8.000 ns, inside the specification's 8.695 ns
+[[goal]]
+figure = "period_ns"
+max = 8.0

@@ -9,7 +9,6 @@ set black_boxes {acq_lane}
 # read_slang writes the lane's default DATAPATHS onto its instances; the
 # netlist drops it so that they match the lane's views
 set black_box_parameters {DATAPATHS}
-set clock_period 8.695
 # The scheduler's due-time adder and the statistics update cross the hub
 # and the clock tree's skew between the register file and the hub; with
 # Brent-Kung carries the 24-bit due-time add took 8 ns (5_cts, -0.810 ns).
