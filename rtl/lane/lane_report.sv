@@ -29,6 +29,8 @@ module lane_report (
   logic [15:0] report_mer;
   logic [31:0] stamp_low;
   logic [15:0] stamp_high;
+  logic [2:0]  next_beat;
+  logic [31:0] next_data;
 
   assign rpt_last = beat == 3'd5;
 
@@ -56,16 +58,29 @@ module lane_report (
   assign stamp_low = stamp[31:0];
   assign stamp_high = stamp[47:32];
 
-  // beat select
+  // beat select, one beat ahead
+  assign next_beat = (start | rpt_last) ? 3'd0 : beat + 3'd1;
+
   always_comb begin
-    case (beat)
-      3'd0:    rpt_data = {tag, lock, report_modcod, best_offset, best_hyp, estimated, 7'd0};
-      3'd1:    rpt_data = stamp_low;
-      3'd2:    rpt_data = {report_mer, stamp_high};
-      3'd3:    rpt_data = {report_freq, report_phase};
-      3'd4:    rpt_data = best_score;
-      default: rpt_data = second_score;
+    case (next_beat)
+      3'd0:    next_data = {tag, lock, report_modcod, best_offset, best_hyp, estimated, 7'd0};
+      3'd1:    next_data = stamp_low;
+      3'd2:    next_data = {report_mer, stamp_high};
+      3'd3:    next_data = {report_freq, report_phase};
+      3'd4:    next_data = best_score;
+      default: next_data = second_score;
     endcase
+  end
+
+  // The data leave from a register beside the pins, so that the hub gets
+  // most of the cycle. It takes each beat a cycle ahead, at the start and at
+  // each accepted beat, which is exact because every field of the record
+  // stays unchanged from the start until the record is done.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      rpt_data <= '0;
+    else if (start | (rpt_valid & rpt_ready))
+      rpt_data <= next_data;
   end
 
 endmodule
