@@ -11,7 +11,7 @@ JOBS ?= 8
 include flow/flow.mk
 include scripts/checks.mk
 
-.PHONY: all handoff handoff-files handoff-cases handoff-manifest-case handoff-abstract-case handoff-sdc-case handoff-views-case pin-order pin-order-check pin-order-case power-sources pictures cases model-test bench-lane bench-top mutants-lane mutants-top early-lane early-top ci
+.PHONY: all handoff handoff-files handoff-cases handoff-manifest-case handoff-abstract-case handoff-sdc-case handoff-views-case pin-order pin-order-check pin-order-case power-sources lane-power lane-power-check lane-power-case pictures cases model-test bench-lane bench-top mutants-lane mutants-top early-lane early-top ci
 
 all: flow
 
@@ -143,6 +143,20 @@ power-sources: top-pdn
 	$(TOP_ENV) $(OPENROAD) -no_init -exit flow/power_sources.tcl > $(TOP_BUILD)/power_sources.txt
 	$(PYTHON) scripts/power_sources.py $(TOP_BUILD)/power_sources.txt signoff/dacnis_acq.toml
 
+# The top counts each lane at the lane's own sign-off power. lane-power
+# writes the figure of the last lane run into signoff/dacnis_acq.toml
+# (generated), and make signoff fails when the committed one is stale.
+LANE_REPORT ?= build/signoff/acq_lane/report.json
+lane-power:
+	$(PYTHON) scripts/lane_power.py --write $(LANE_REPORT) signoff/dacnis_acq.toml
+
+lane-power-check:
+	$(PYTHON) scripts/lane_power.py $(LANE_REPORT) signoff/dacnis_acq.toml
+
+# the check must refuse release 1.1's 22.5 mW against a 23.48 mW lane
+lane-power-case:
+	@$(call reject,$(PYTHON) scripts/lane_power.py tests/cases/lane_power_report.json tests/cases/lane_power_stale.toml,stale: 22.50 mW)
+
 # the symbol-port pin order for the channelizer's floorplan (generated)
 pin-order: top-place
 	env ODB=$(TOP_BUILD)/4_place.odb OUT=doc/symbol_pins.rst $(OPENROAD) -no_init -exit scripts/pin_order.tcl
@@ -240,6 +254,7 @@ signoff:
 	$(MAKE) flow ECO_MISSES=record
 	status=0; \
 	$(SIGNOFF) run signoff/acq_lane.toml -j $(JOBS) $(SIGNOFF_ARGS) --out build/signoff/acq_lane || status=1; \
+	$(PYTHON) scripts/lane_power.py build/signoff/acq_lane/report.json signoff/dacnis_acq.toml || status=1; \
 	$(SIGNOFF) run signoff/dacnis_acq.toml -j $(JOBS) $(SIGNOFF_ARGS) --out build/signoff/dacnis_acq || status=1; \
 	$(MAKE) checks scan-shift-final || status=1; \
 	exit $$status
