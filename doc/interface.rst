@@ -349,7 +349,7 @@ Context bus
    The lane raises ``ctx_req_valid`` with the tag and holds both until ``ctx_req_ready``. The top answers each request with exactly one ``ctx_rsp_valid`` pulse, some cycles later, and a lane has at most one request outstanding. ``ctx_rsp_data`` bit 31 is the grant, bits 30:29 the reason for a refusal (1 disabled, 2 owned by another lane, 3 not due, 0 with a grant), bits 7:0 the carrier's lock threshold, and the other bits are zero. When a refusal has several reasons the lowest-numbered is given.
 
 Report bus
-   A record is six beats of 32 bits, the last with ``rpt_last`` set. The lane keeps ``rpt_valid`` high from the first beat to the last while the top accepts beats with ``rpt_ready``. ``rpt_data`` comes from a register beside the lane's pins and is defined only while ``rpt_valid`` is high. Between records it holds the first beat of the last record.
+   A record is six beats of 32 bits, the last with ``rpt_last`` set. The lane keeps ``rpt_valid`` high from the first beat to the last while the top accepts beats with ``rpt_ready``. ``rpt_data`` comes from a register beside the lane's pins and is defined only while ``rpt_valid`` is high. Between records it holds the first beat of the last record, and zero after a reset.
 
 .. list-table:: Report record
    :header-rows: 1
