@@ -115,6 +115,7 @@ report_macro_clocks $build/reports/5_cts_macro_clocks.rpt
 # repair, both corners loaded
 repair_electrical
 repair_timing -setup -setup_margin $setup_margin
+remove_rebuffer_chains placement
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 40
 move_hold_cells_to_loads

@@ -56,6 +56,7 @@ global_route -congestion_iterations 100 \
 estimate_parasitics -global_routing
 repair_electrical
 repair_timing -setup -setup_margin $setup_margin
+remove_rebuffer_chains global_routing
 
 # Each buffer added here reroutes its nets, which is slow on the top's
 # long wires, so hold gets at most the lane's margin at this point. The
@@ -66,9 +67,12 @@ move_hold_cells_to_loads
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/6_grt_congestion_repair.rpt
 
-# the moved hold cells' nets, on their new routes
+# The moved hold cells' nets, on their new routes. Hold repair and the
+# moves cost setup, which is won back here by sizing alone, now that every
+# net has its route.
 estimate_parasitics -global_routing
 repair_electrical
+repair_timing -setup -setup_margin $setup_margin -skip_buffering
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/6_grt_congestion_electrical.rpt

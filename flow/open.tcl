@@ -266,3 +266,31 @@ proc move_hold_cells_to_loads {{reach 60.0}} {
   puts "hold cells moved to their loads: $moved"
   return $moved
 }
+
+# Setup repair can string rebuffers along a side path and then fail on that
+# path. Every rebuffer that another rebuffer drives is taken out, and a
+# second pass repairs without adding buffers. PARASITICS is the estimate
+# of the stage (placement or global_routing).
+proc remove_rebuffer_chains {parasitics} {
+  global setup_margin
+  set chained {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match rebuffer* [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} continue
+      foreach driver [[$iterm getNet] getITerms] {
+        if {[$driver isOutputSignal] && [string match rebuffer* [[$driver getInst] getName]]} {
+          lappend chained [$inst getName]
+        }
+      }
+    }
+  }
+  set chained [lsort -unique $chained]
+  puts "chained rebuffers: [llength $chained]"
+  if {[llength $chained]} {
+    remove_buffers {*}$chained
+    estimate_parasitics -$parasitics
+    repair_timing -setup -setup_margin $setup_margin -skip_buffering
+  }
+  return [llength $chained]
+}

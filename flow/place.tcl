@@ -82,27 +82,7 @@ repair_electrical
 read_constraints func
 repair_timing -setup -setup_margin $setup_margin
 
-# Setup repair can string rebuffers along a side path and then fail on that
-# path. Every rebuffer that another rebuffer drives is taken out, and the
-# second pass repairs without adding buffers.
-set chained {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![string match rebuffer* [$inst getName]]} continue
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal]} continue
-    foreach driver [[$iterm getNet] getITerms] {
-      if {[$driver isOutputSignal] && [string match rebuffer* [[$driver getInst] getName]]} {
-        lappend chained [$inst getName]
-      }
-    }
-  }
-}
-puts "chained rebuffers: [llength $chained]"
-if {[llength $chained]} {
-  remove_buffers {*}$chained
-  estimate_parasitics -placement
-  repair_timing -setup -setup_margin $setup_margin -skip_buffering
-}
+remove_rebuffer_chains placement
 
 detailed_placement
 optimize_mirroring
