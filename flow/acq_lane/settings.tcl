@@ -7,7 +7,6 @@ set threads 4
 set units {lane_ingress lane_ctx lane_refgen lane_rotator lane_corr lane_peak lane_est lane_report lane_regs}
 set black_boxes {}
 set black_box_parameters {}
-set adder_choice kogge-stone
 
 # floorplan
 # Frozen outline of release 1.0, sized at a start utilization of 54%. The
