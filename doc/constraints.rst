@@ -14,13 +14,15 @@ Clocks and modes
      - ``pclk`` (top only)
      - Held by case analysis
    * - ``func``
-     - 8.695 ns
+     - 8.000 ns
      - 20 ns
      - ``scan_en`` = 0, ``test_mode`` = 0
    * - ``shift``
      - 40 ns
      - 40 ns
      - ``scan_en`` = 1, ``test_mode`` = 1, ``rst_n`` = 1, ``presetn`` = 1
+
+Release 1.2 is the 125 MHz grade of the block, so ``clk`` has 8.000 ns in ``func`` against the specification's longest period of 8.695 ns. The period is set once for each level, as the ``clk`` entry of its design description (``designs/acq_lane.json`` and ``designs/dacnis_acq.json``), and ``constraints/core_period.tcl`` hands it to both SDC files and to synthesis. The bounds of one core period below follow it. The port delays of the top are the channelizer's, the DMA's and the bus's, so they stay as they are at the faster clock.
 
 Setup uncertainty is 0.25 ns on ``clk`` in both modes and on ``pclk`` in ``shift``, and 0.6 ns on ``pclk`` in ``func``. Hold uncertainty is 0.05 ns everywhere. Both files derate cell and net delays by 5% early and late. Clocks are propagated once ``clock_tree_built`` is set, and every port delay counts from the mean clock arrival at the registers (``at_mean_arrival``), so the same file serves before and after the clock tree.
 
@@ -92,14 +94,14 @@ Exceptions
    * - Case analysis on ``rst_n`` (and ``presetn`` at the top)
      - ``shift``
      - The tester holds the resets high so that the bypassed synchronizers never clear the chains.
-   * - ``set_max_delay 8.695 -ignore_clock_latency`` and ``set_false_path -hold`` between ``clk`` and ``pclk``, both ways
+   * - ``set_max_delay`` of one core period (8.000 ns) with ``-ignore_clock_latency``, and ``set_false_path -hold``, between ``clk`` and ``pclk``, both ways
      - top, both modes
      - The APB slave meets the core only through its request and acknowledge handshake with two-stage synchronizers, and the address and data are held stable while it crosses. The bound keeps the held data within one core period of the control.
-   * - ``set_max_delay 8.695 -ignore_clock_latency`` and ``set_false_path -hold`` from ``rst_n`` and ``presetn``
+   * - ``set_max_delay`` of one core period with ``-ignore_clock_latency``, and ``set_false_path -hold``, from ``rst_n`` and ``presetn``
      - top, ``func``
      - The resets are asserted asynchronously and reach only the first stage of their synchronizers. Their input delay of zero only names the domain.
 
-There are no false paths between whole clocks and no clock groups. The 8.695 ns bound is the longest maximum delay that the specification's limits allow.
+There are no false paths between whole clocks and no clock groups. The specification's limits allow a maximum delay of up to 8.695 ns, and the grade's bound is 8.000 ns.
 
 Lane port budgets
 -----------------
@@ -120,39 +122,39 @@ Every lane port is timed against the lane's own mean clock arrival, with ``sg13g
      - 100 um
      - 0.9 ns
      - 2.0 ns
-     - 6.4 ns
+     - 5.75 ns
    * - ``sym_ready`` (out)
      - top register beside the lane's pins
      - 100 um
      - 0.9 ns
      - 2.0 ns
-     - 6.4 ns
+     - 5.75 ns
    * - ``rst_n`` (in)
      - top core reset synchronizer in the corner
      - 1,600 um
      - 2.9 ns
      - 3.5 ns
-     - 4.9 ns
+     - 4.25 ns
    * - ``ctx_*``, ``rpt_*``, ``cfg_*`` (in and out)
      - hub register in the corner
      - 1,910 um
      - 3.2 ns
      - 4.0 ns
-     - 4.4 ns
+     - 3.75 ns
    * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - top pins, through the corner
      - 
      - 
      - 4.0 ns
-     - 4.4 ns
+     - 3.75 ns
 
 The symbol stream takes two register stages in the top, one at the top's pins and one beside each lane's pins, so the far lanes' long hop lies between two top registers and the lane only sees the short one. From the register beside the pins the outside delay is 1.05 x (0.41 + 0.1 x 1.25 + 0.3) = 0.9 ns, and into it 1.05 x (0.1 x 1.25 + 0.39 + 0.3) = 0.9 ns, so 2.0 ns leaves a margin of 1.1 ns and the lane has most of the period for its input register.
 
-The hub routes are measured on the top floorplan from the east end of the hub channel, below ``u_ctx``, to each lane's pin groups, and the lane abstract document (Dacnis-ACQ lane abstract and budgets, section "Budget arithmetic") works them out instance by instance. The near lanes' groups lie 120 to 830 um away and the far lanes' 1,010 to 1,880 um, the longest being lane 1's configuration group. For that route the outside delay is 1.05 x (0.41 + 1.88 x 1.25 + 0.3) = 3.2 ns on an input, and 1.05 x (1.88 x 1.25 + 0.39 + 0.3) = 3.2 ns on an output, so 4.0 ns leaves 0.8 ns of margin at the top and 8.695 - 0.25 - 4.0 = 4.4 ns inside the lane. The report bus ends in the report arbiter's holding register, which the placer puts below ``u_stats`` in the middle of the corner rather than in the hub. From there lane 1's report group is about 1,990 um away, 1.05 x (1.99 x 1.25 + 0.39 + 0.3) = 3.3 ns, which still leaves 0.7 ns.
+The hub routes are measured on the top floorplan from the east end of the hub channel, below ``u_ctx``, to each lane's pin groups, and the lane abstract document (Dacnis-ACQ lane abstract and budgets, section "Budget arithmetic") works them out instance by instance. The near lanes' groups lie 120 to 830 um away and the far lanes' 1,010 to 1,880 um, the longest being lane 1's configuration group. For that route the outside delay is 1.05 x (0.41 + 1.88 x 1.25 + 0.3) = 3.2 ns on an input, and 1.05 x (1.88 x 1.25 + 0.39 + 0.3) = 3.2 ns on an output, so 4.0 ns leaves 0.8 ns of margin at the top and 8.000 - 0.25 - 4.0 = 3.75 ns inside the lane. The report bus ends in the report arbiter's holding register, which the placer puts below ``u_stats`` in the middle of the corner rather than in the hub. From there lane 1's report group is about 1,990 um away, 1.05 x (1.99 x 1.25 + 0.39 + 0.3) = 3.3 ns, which still leaves 0.7 ns.
 
 The estimate holds only where the top buffers its long wires, so the top's electrical repair buffers every wire longer than 800 um, and flat timing of the assembled chip then checks every lane instance against its real route. In run release-1.1 the worst setup slack through each lane at the slow corner was +0.503 ns (lane 0), +0.235 ns (lane 1), +0.564 ns (lane 2) and +1.151 ns (lane 3). The first three run from the lane's report beat register out on ``rpt_data`` to the report arbiter's holding register, and lane 1's is the chip's worst setup path, so the far lane's report group now has the least margin of any path through a lane pin.
 
-The reset reaches all 3,466 flops of the lane through the lane's own buffer tree. In run release-1.1 the tree took 1.96 ns at placement and 2.56 ns in the routed lane, where hold repair had put a 0.58 ns delay cell (``hold8061``) right behind the pin. Its outside delay is 1.05 x (0.41 + 1.6 x 1.25 + 0.3) = 2.9 ns, so it gets 3.5 ns and the lane keeps 4.9 ns for its tree and the recovery check.
+The reset reaches all 3,466 flops of the lane through the lane's own buffer tree. In run release-1.1 the tree took 1.96 ns at placement and 2.56 ns in the routed lane, where hold repair had put a 0.58 ns delay cell (``hold8061``) right behind the pin. Its outside delay is 1.05 x (0.41 + 1.6 x 1.25 + 0.3) = 2.9 ns, so it gets 3.5 ns and the lane keeps 4.25 ns for its tree and the recovery check.
 
 ``scan_en`` and ``test_mode`` are held by case analysis in both modes. ``scan_in`` and ``scan_out`` get the hub budget in ``func``, which binds the first and last flop of each chain once the chains are stitched. In ``shift`` every lane port has 10 ns of the 40 ns clock, as at the top.
 

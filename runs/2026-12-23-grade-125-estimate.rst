@@ -179,7 +179,7 @@ Every failing lane path is a register-to-register path inside one unit, 25 to 49
      +0.3332  u_est.power[0]$_SDFFE_PP0P_/Q -> u_est.power[23]$_SDFFE_PP0P_/D
 
 Rotation and the squarers
-   ``u_rotator.out_i[12]`` takes the product and sum of the rotation in one cycle, 45 cells and 7.815 ns of data path after a launch clock of 1.940 ns. ``u_est.square_earlier[22]`` is the 12x12 squarer of the oldest level (41 cells), which was also release 1.1's worst path at global route. ``u_corr``'s drains square and add in one cycle (38 cells), and the pilot power squares the rotator's output in the cycle it arrives (33 cells). These need either a second stage or faster carries. At a8ea65e the top maps its carries as Kogge-Stone (``adder_choice``) and the lane uses the default Brent-Kung. Commit 731bf96, which came after this build, gave the lane Kogge-Stone carries too, and 4a4c21b took them out again once the routed lane showed no gain from them (+0.273 ns with, +0.303 ns without) and the global-route estimate was found pessimistic (run record: Global-route estimate of the lane).
+   ``u_rotator.out_i[12]`` takes the product and sum of the rotation in one cycle, 45 cells and 7.815 ns of data path after a launch clock of 1.940 ns. ``u_est.square_earlier[22]`` is the 12x12 squarer of the oldest level (41 cells), which was also release 1.1's worst path at global route. ``u_corr``'s drains square and add in one cycle (38 cells), and the pilot power squares the rotator's output in the cycle it arrives (33 cells). These need either a second stage or faster carries. At a8ea65e the top maps its carries as Kogge-Stone (``adder_choice``) and the lane uses the default Brent-Kung. Commit 731bf96, which came after this build, gave the lane Kogge-Stone carries too, and 4a4c21b took them out again once the routed lane showed no gain from them (+0.273 ns with, +0.303 ns without) and the global-route estimate was found pessimistic (run record: Global-route timing estimate of the lane).
 
    .. code-block:: text
 
