@@ -94,7 +94,7 @@ OpenSTA warnings in the flat sessions
 
 In run top-debts a session of ``clock-structure`` on the routed release 1.0 build printed 1,367 warnings, and one of ``flat-timing`` (``func``, slow) 1,376. Nearly all of them came from the annotation check in ``flat_design.tcl``. ``report_parasitic_annotation -report_unannotated`` lists 681 drivers, two unused top ports (``apb_paddr[0]`` and ``apb_paddr[1]``) and 679 output pins of the clock tree's dummy loads (``clkload*``, buffers and inverters whose output is left open), 83 in the top and 149 in each lane. For an open pin ``get_nets -of_objects`` returns the string ``NULL`` and not an empty list, so the procedure ``loaded`` went on to ask ``NULL`` for its pins (``Warning 101: object 'NULL' not found``) and for its ports (``Warning 361: net 'NULL' not found``). The count came out at -1 and the driver was correctly taken as unloaded, so no figure depended on it. ``loaded`` now returns at once for ``NULL``. The reports of both corners of ``clock-structure`` and of ``flat-timing`` in ``func`` at slow were the same, byte for byte, with and without the change.
 
-Nine warnings remain in every session, and both kinds are expected.
+Eight warnings remain in every session, and they are expected.
 
 .. list-table::
    :header-rows: 1
@@ -105,9 +105,8 @@ Nine warnings remain in every session, and both kinds are expected.
    * - 1655, ``sym_ready not connected to net u_laneN/sym_ready``
      - 2 per lane
      - The top leaves each lane's ``sym_ready`` output open, so the port node of that net in the lane's SPEF has no pin to attach to in the flat netlist. The buffer that drives it is annotated, and the net has no load.
-   * - 1010, ``No common period was found between clocks clk and pclk``
-     - 1 or more
-     - 8.695 ns and 20 ns have no common multiple within OpenSTA's limit. Every path between the two clocks is bounded by ``set_max_delay -ignore_clock_latency`` and has no hold check, so the default relation is not used.
+
+At release 1.1's 8.695 ns the ``func`` sessions also printed warning 1010 (``No common period was found between clocks clk and pclk``), because 8.695 ns and 20 ns have no common multiple within OpenSTA's limit. At 8.000 ns the two clocks repeat every 40 ns, five core cycles and two APB cycles, so OpenSTA finds a default relation and the warning is gone. That relation is 4 ns in each direction (a ``clk`` edge at 16 ns to the ``pclk`` edge at 20 ns, and 20 ns to 24 ns back), and it is still not used. Every path between the two clocks is bounded by ``set_max_delay`` of one core period with ``-ignore_clock_latency``, which takes the place of the relation, and has no hold check. A two-flop crossing timed in OpenSTA with the kit's slow library prints warning 1010 at 8.695 ns and not at 8.000 ns, and with the bound set it is timed against 8.000 ns rather than 4 ns. No flat session of the chip has been run at 8.000 ns yet. A 1010 in such a session would mean that one of the two periods is not the one the SDC is meant to give.
 
 Report stamp bench
 ------------------
@@ -155,7 +154,7 @@ Running the checks
 Last run
 --------
 
-Run release-1.1 (``make signoff`` from a clean checkout of commit d4b1553) ran every check on the sign-off runs' own final netlists and parasitics, and all pass. ``stage-count`` counts five in every lane, and ``channel-widths`` passes with 37.80 um channels. It gives the lane's utilization as 61.77% at the floorplan and 65.47% after placement, against the 54% at freeze. ``four-state`` finds no checked output unknown after reset at either level, in 4,053 cycles of the lane and 3,129 cycles and 37 APB accesses of the top. The scan shift simulation flushed all 25 chains of both levels on their routed netlists.
+Run release-1.1 (``make signoff`` from a clean checkout of commit d4b1553, at the release 1.1 period of 8.695 ns) ran every check on the sign-off runs' own final netlists and parasitics, and all pass. ``stage-count`` counts five in every lane, and ``channel-widths`` passes with 37.80 um channels. It gives the lane's utilization as 61.77% at the floorplan and 65.47% after placement, against the 54% at freeze. ``four-state`` finds no checked output unknown after reset at either level, in 4,053 cycles of the lane and 3,129 cycles and 37 APB accesses of the top. The scan shift simulation flushed all 25 chains of both levels on their routed netlists.
 
 .. list-table::
    :header-rows: 1

@@ -75,7 +75,7 @@ The static IR-drop limit of 3% of the supply is split between the levels. The la
      - 109.3 mW
      - run release-1.1, top sign-off run (``runs/signoff.csv``, ``power_mw``)
 
-``runs/signoff.csv`` holds no IR figure for either level, so both IR rows come from the sign-off runs' ``ir`` check as the run record gives them. Each is the larger of the drops on ``VDD`` and ``VSS``. Note that the top's power and IR analysis in that run still took each lane at 22.5 mW, the lane's power in run hub-route, and a power and IR run on the same build with each lane at 23.5 mW reads 113.3 mW and 0.319% of drop (run record: Release 1.1 sign-off).
+``runs/signoff.csv`` holds no IR figure for either level, so both IR rows come from the sign-off runs' ``ir`` check as the run record gives them. Each is the larger of the drops on ``VDD`` and ``VSS``. Note that the top's power and IR analysis in that run still took each lane at 22.5 mW, the lane's power in run hub-route, and a power and IR run on the same build with each lane at 23.5 mW reads 113.3 mW and 0.319% of drop (run record: Release 1.1 sign-off). Every figure in the table was measured at the release 1.1 period of 8.695 ns. Since release 1.2, ``make lane-power`` writes the lane run's power into the top's sign-off configuration, and ``make signoff`` fails when the committed figure is more than 0.05 mW off the lane's run.
 
 Clocks and resets
 -----------------
@@ -89,7 +89,7 @@ Clocks and resets
      - Setup and hold uncertainty (ns)
      - Insertion delay, pin to the top's registers
    * - ``clk``
-     - 8.695 ns (115 MHz)
+     - 8.000 ns (125 MHz) in release 1.2. The block is specified for periods up to 8.695 ns (115 MHz).
      - 40 ns
      - 0.25 and 0.05
      - measured by ``make clock-structure``
@@ -134,7 +134,7 @@ Stream i feeds lane i. ``sym{i}_ready`` is high whenever the core is out of rese
      - ``sg13g2_buf_2``
      - 10
 
-The channelizer's paths outside the pins may take up to 3.5 ns of the 8.695 ns period in both directions, counted from the top's mean register clock, and every minimum is zero, so the top meets hold on its own.
+The channelizer's paths outside the pins may take up to 3.5 ns of the 8.000 ns period in both directions, as in release 1.1, counted from the top's mean register clock, and every minimum is zero, so the top meets hold on its own.
 
 A symbol passes five clocked elements on its way to a capture buffer: the top's pin register, the top's register beside the lane, the lane's input register, the SRAM wrapper's pin register and the macro. If the pin register samples it at edge n, the macro writes it at edge n + 4, in every lane and whatever the gaps in ``sym{i}_valid``. The stage-count check found exactly five for every data, valid and start bit in all four lanes (run release-1.1, Dacnis-ACQ project checks).
 

@@ -18,7 +18,7 @@ Top level ports
    * - ``clk``
      - in
      - 1
-     - Core clock, 115 MHz
+     - Core clock, 125 MHz (8.000 ns) in release 1.2. The block is specified for periods up to 8.695 ns (115 MHz).
    * - ``rst_n``
      - in
      - 1

@@ -98,7 +98,7 @@ Every input is driven by ``sg13g2_buf_2`` and every output loaded with 10 fF, ex
      - 1
      - clock and reset
      - 918.54
-     - clock, 8.695 ns period
+     - clock, 8.000 ns period
      - clock, 40 ns period
    * - ``rst_n``
      - in
@@ -272,7 +272,7 @@ The lane builds its own clock tree from an ``sg13g2_buf_16`` root with ``sg13g2_
      - 0.930 to 0.960 ns, slew 0.227 to 0.271 ns
      - 0.751 to 0.760 ns, 0.817 to 0.825 ns
 
-The views' figures come from the lane of run release-1.1, and the chip's from ``make clock-structure`` on the same run, which times the four lanes flat in the top. The chip figures span the four instances. The lane's registers are reached 1.876 to 1.886 ns after its ``clk`` pin at slow, against 1.774 ns for the lane timed alone with an ideal edge, and the difference is the slew at the pin. In this run the top's tree gives the pins a little less slew than the views were written at, so the views' clock-to-output delays err late.
+The views' figures come from the lane of run release-1.1, which was built and timed at the earlier period of 8.695 ns, and the chip's from ``make clock-structure`` on the same run, which times the four lanes flat in the top. The chip figures span the four instances. The lane's registers are reached 1.876 to 1.886 ns after its ``clk`` pin at slow, against 1.774 ns for the lane timed alone with an ideal edge, and the difference is the slew at the pin. In this run the top's tree gives the pins a little less slew than the views were written at, so the views' clock-to-output delays err late.
 
 ``make lane-ports`` compares the views with the flat chip at eight ports of every lane, at slow and fast (128 rows). The difference is the flat chip's figure minus the view's, so a negative difference on an output or a positive one on a setup constraint means that the top's own timing is the more pessimistic. In run release-1.1 it gave:
 
@@ -392,14 +392,14 @@ For example, lane 0's ``sym_valid`` is at 3,126.06 - 1,006.74 = 2,119.32 um, whi
 Budget arithmetic
 -----------------
 
-We use the constraints document's figures. A buffered route costs 1.25 ns per mm at the slow corner, a register 0.41 ns from clock to output and 0.39 ns of setup (``sg13g2_sdfrbpq_2``), the skew between the top's tree and the lane's 0.3 ns, and the derate 5%. For a route of L mm the outside delay of an input is 1.05 x (0.41 + 1.25 L + 0.3), and of an output 1.05 x (1.25 L + 0.39 + 0.3). What the lane keeps is 8.695 - 0.25 - budget, which is 6.4 ns for the symbol group, 4.9 ns for ``rst_n`` and 4.4 ns for the hub buses. Routes below are Manhattan distances between pin centres and stated points of the top floorplan. Routed wires detour round the macros, and only the top's own timing with the lanes' views decides whether a budget holds.
+We use the constraints document's figures. A buffered route costs 1.25 ns per mm at the slow corner, a register 0.41 ns from clock to output and 0.39 ns of setup (``sg13g2_sdfrbpq_2``), the skew between the top's tree and the lane's 0.3 ns, and the derate 5%. For a route of L mm the outside delay of an input is 1.05 x (0.41 + 1.25 L + 0.3), and of an output 1.05 x (1.25 L + 0.39 + 0.3). What the lane keeps is 8.000 - 0.25 - budget, which is 5.75 ns for the symbol group, 4.25 ns for ``rst_n`` and 3.75 ns for the hub buses. Routes below are Manhattan distances between pin centres and stated points of the top floorplan. Routed wires detour round the macros, and only the top's own timing with the lanes' views decides whether a budget holds.
 
 Symbol group
 ~~~~~~~~~~~~
 
 The top registers every stream twice, at its pins and again beside each lane's pins, and it does the same with ``time_sync``. The lane therefore sees only the short hop from the second register, taken as 100 um in every instance, for an outside delay of 1.05 x (0.41 + 0.125 + 0.3) = 0.88 ns on an input and 1.05 x (0.125 + 0.39 + 0.3) = 0.86 ns on ``sym_ready``. That leaves 1.1 ns of the 2.0 ns budget.
 
-The long hop lies between the top's two registers and takes a full cycle at the top. We cost it in the same way, with 0.39 ns of setup and the same 0.3 ns of skew (0.69 ns). Its length follows from the symbol pin order (Dacnis-ACQ symbol-port pin order) and the group heights above. Bit k is the k-th pin of its stream, counted from ``valid``.
+The long hop lies between the top's two registers and has a full cycle at the top, 8.000 - 0.25 = 7.75 ns. We cost it in the same way, with 0.39 ns of setup and the same 0.3 ns of skew (0.69 ns). Its length follows from the symbol pin order (Dacnis-ACQ symbol-port pin order) and the group heights above. Bit k is the k-th pin of its stream, counted from ``valid``.
 
 .. list-table::
    :header-rows: 1
@@ -409,26 +409,31 @@ The long hop lies between the top's two registers and takes a full cycle at the 
      - Lane pin of bit k
      - Hop (um)
      - Register to register, longest (ns)
+     - Margin to 7.75 ns
    * - ``u_lane0``
      - (1,121.74, 2,119.32 + 2.52 k)
      - (1,001.74, 2,119.32 + 2.52 k)
      - 120.0
      - 1.05 x (0.41 + 0.15 + 0.69) = 1.31
+     - 6.44
    * - ``u_lane1``
      - (1,121.74, 2,194.92 + 2.52 k)
      - (1,001.74, 3,173.94 + 2.52 k)
      - 120.0 + 979.02 = 1,099.0
      - 1.05 x (0.41 + 1.37 + 0.69) = 2.60
+     - 5.15
    * - ``u_lane2``
      - (1,133.76 + 2.88 k, 2,108.74)
      - (1,122.74, 1,006.74 - 2.52 k)
      - 1,113.0 + 5.40 k, up to 1,248.0
      - 1.05 x (0.41 + 1.56 + 0.69) = 2.79
+     - 4.96
    * - ``u_lane3``
      - (1,220.16 + 2.88 k, 2,108.74)
      - (1,122.74, 2,061.36 - 2.52 k)
      - 144.8 + 5.40 k, up to 279.8
      - 1.05 x (0.41 + 0.35 + 0.69) = 1.52
+     - 6.23
 
 Hub buses
 ~~~~~~~~~
@@ -545,7 +550,9 @@ The context, report and configuration buses meet the hub register in the corner.
 
 The worst case is lane 1's configuration group, as in the constraints document. Its input takes 1.05 x (0.41 + 1.880 x 1.25 + 0.3) = 3.21 ns, against the constraints document's 1,910 um and 3.2 ns.
 
-Note that H is where the context bus ends. The report arbiter and the register file sit below ``u_stats``, in the middle of the corner, so the report and configuration routes are longer than the table shows. From the point under ``u_stats``'s pin edge at the corner's east edge, (1,002.24, 1,486.56), lane 1's report group is 1,992.8 um away (3.34 ns out) and its configuration group 2,191.9 um (3.62 ns in), both still inside 4.0 ns. The flat timing of run hub-route missed setup by 0.298 ns through ``u_lane1``, from its ``u_ctx.process_buffer`` to the top's ``u_report.rec_beats``, which is on the report bus. In run release-1.1 the same bus carries the chip's worst setup path, from ``u_lane1``'s ``u_report.beat[2]`` to ``u_report.rec_beats[44]``, which passes flat with +0.235 ns.
+Note that H is where the context bus ends. The report arbiter and the register file sit below ``u_stats``, in the middle of the corner, so the report and configuration routes are longer than the table shows. From the point under ``u_stats``'s pin edge at the corner's east edge, (1,002.24, 1,486.56), lane 1's report group is 1,992.8 um away (3.34 ns out) and its configuration group 2,191.9 um (3.62 ns in), both still inside 4.0 ns. The flat timing of run hub-route missed setup by 0.298 ns through ``u_lane1``, from its ``u_ctx.process_buffer`` to the top's ``u_report.rec_beats``, which is on the report bus. In run release-1.1, at 8.695 ns, the same bus carries the chip's worst setup path, from ``u_lane1``'s ``u_report.beat[2]`` through the lane's beat select to ``u_report.rec_beats[44]``, which passes flat with +0.235 ns.
+
+Release 1.2 takes that select off the path (commit 0855bf4). ``rpt_data`` now leaves from a register beside the lane's pins, so only that register's clock to output and the pin's buffer lie inside the lane, and the rest of the cycle is left for the route to the report arbiter. The 4.0 ns budget stays, and most of the 3.75 ns that the lane keeps on that port now goes unused.
 
 Reset
 ~~~~~

@@ -15,8 +15,8 @@ Chains
      - Flops per chain
    * - ``acq_lane``
      - ``scan_in[3:0]`` to ``scan_out[3:0]``
-     - ``clk`` and its five gated branches
-     - 622 to 627
+     - ``clk`` and its six gated branches
+     - 874 and 875
    * - ``dacnis_acq``
      - ``scan_in[15:0]`` to ``scan_out[15:0]``, lane l on bits 4l+3 to 4l
      - ``clk``
@@ -24,22 +24,22 @@ Chains
    * - ``dacnis_acq``
      - ``scan_in[19:16]`` to ``scan_out[19:16]``
      - ``clk``
-     - 445 and 446
+     - 457 and 458
    * - ``dacnis_acq``
      - ``scan_in[20]`` to ``scan_out[20]``
      - ``pclk``
      - 87
 
-The figures are those of the current placement, and ``4_scan.chains`` is the reference for each run. The chains per clock come from ``scan_chains`` in ``flow/<level>/settings.tcl``, either a count on the level's only clock or a list of port bits for each clock, and ``scan_partitions`` names the first top bit of each lane instance.
+The figures are those of the scan stage of the release 1.2 builds at commit c6d52c6, and ``4_scan.chains`` is the reference for each run. The chains per clock come from ``scan_chains`` in ``flow/<level>/settings.tcl``, either a count on the level's only clock or a list of port bits for each clock, and ``scan_partitions`` names the first top bit of each lane instance.
 
 Stitching
 ---------
 
 We first group the flops of a clock by their clock branch, which is the net at the flop's clock pin: the root or the output of one clock gate. The branches are taken in order of their mean place along the edge that holds the scan pins, and one route is built through each branch in turn, by nearest neighbour and then by two-opt. That route is cut into pieces of equal flop count, one per chain, and the pieces go to the scan pins in order along the same edge. Within a chain the route is improved once more, starting at its ``scan_in`` pin.
 
-A flop whose output feeds nothing but the D pin of another flop on its branch is always followed by that flop. This keeps the first stage of every synchronizer (the three in ``u_apb``, ``u_core_reset`` and ``u_apb_reset``) in front of its second stage, so that no chain leaves a first stage elsewhere or ends on one. The lane has 245 such pairs and the top 111.
+A flop whose output feeds nothing but the D pin of another flop on its branch is always followed by that flop. This keeps the first stage of every synchronizer (the three in ``u_apb``, ``u_core_reset`` and ``u_apb_reset``) in front of its second stage, so that no chain leaves a first stage elsewhere or ends on one. The lane has 1,015 such pairs and the top 133.
 
-Where a chain passes from one branch to another, an ``sg13g2_dllrq_1`` lockup latch is placed beside the last flop of the old branch, with ``GATE_N`` on that branch and ``RESET_B`` on its own ``sg13g2_tiehi``. The lane has five. The top needs none, because ``pclk`` has a chain of its own and the top has no clock gates.
+Where a chain passes from one branch to another, an ``sg13g2_dllrq_1`` lockup latch is placed beside the last flop of the old branch, with ``GATE_N`` on that branch and ``RESET_B`` on its own ``sg13g2_tiehi``. The lane has six. The top needs none, because ``pclk`` has a chain of its own and the top has no clock gates.
 
 A hop longer than 150 um starts with an ``sg13g2_buf_1``, so that the flop's functional loads don't see the scan wire, and every scan port gets a buffer beside its pin. The stage then repairs the added loads, sizes cells to win back setup, and legalizes. It fails if any ``SCD`` pin is still open or if ``check_setup`` reports anything.
 
@@ -54,24 +54,24 @@ At the top the RTL ties the lanes' ``scan_in`` low and leaves their ``scan_out``
      - Flop to flop wire
      - Worst setup, slow, before and after
    * - ``acq_lane``
-     - 5
-     - 16
-     - 45.5 mm
-     - 0.483 ns, 0.469 ns
+     - 6
+     - 48
+     - 73.0 mm
+     - -0.021 ns, -0.012 ns
    * - ``dacnis_acq``
      - 0
-     - 31
-     - 43.9 mm
-     - 0.415 ns, 0.292 ns
+     - 12
+     - 42.3 mm
+     - +0.320 ns, +0.307 ns
 
-The top's worst path after stitching runs from a ``scan_in`` port to a lane's ``scan_in`` pin in ``func``, against the lane's hub budget.
+The lane's worst path is the same divider path in ``u_peak`` before and after stitching. The top's worst paths after stitching run between its scan ports and lane 1's scan pins in ``func`` (``scan_in[4]`` in and ``scan_out[4]`` out), against the lane's hub budget.
 
 Shift simulation
 ----------------
 
 ``scripts/scan_shift.py`` first walks every chain through ``4_scan.v``, from ``scan_in`` through buffers, lockups and lane instances to ``scan_out``, and stops if the walk differs from the listing in any element. It then simulates the netlist in Icarus with the kit's cell and SRAM models, read in place from the PDK, and the top together with the lane's netlist. The bench holds ``scan_en``, ``test_mode``, ``rst_n`` and ``presetn`` at 1, runs both clocks at 40 ns and holds every other input at 0.
 
-Each chain of length L gets 16 zeros, a walking one, 15 zeros, 32 alternating bits and then a PRBS7 sequence, L + 96 bits in all. The bit that enters in cycle n must leave in cycle n + L, for every bit of the pattern, so the walking one appears in cycle L + 16. A chain that is a flop shorter or longer, cut, or out of order fails on the first differing bit.
+Each chain of length L gets 16 zeros, a walking one, 15 zeros, 32 alternating bits and then a PRBS7 sequence, L + 96 bits in all. The bit that enters in cycle n must leave in cycle n + L, for every bit of the pattern, so the walking one appears in cycle L + 16. The bench runs until the last bit of the longest chain's pattern has left, which takes 2L + 98 cycles for a longest chain of L flops. A chain that is a flop shorter or longer, cut, or out of order fails on the first differing bit.
 
 The kit's models change Q in the same time step as the clock edge, so a flop behind a clock gate or a clock buffer would take its neighbour's new value. The simulation netlist therefore delays every register output by 50 ps, which puts every capture of an edge ahead of any output change.
 
@@ -82,14 +82,16 @@ The kit's models change Q in the same time step as the clock edge, so a flop beh
      - Runs
      - Run time
    * - ``scan-shift-lane``
-     - 4 chains, 1,352 cycles
+     - 4 chains, longest 875 flops, a pattern of 971 bits, 1,848 cycles
      - 10 s
    * - ``scan-shift-top``
-     - 21 chains through the four lanes, 1,352 cycles
+     - 21 chains through the four lanes, longest 875 flops (a lane's), a pattern of 971 bits, 1,848 cycles
      - 70 s
    * - ``scan-shift-cases``
      - both bad cases on the lane
      - 20 s
+
+The cycle counts follow from the chain listings above. The run times were measured on the earlier chains of 622 to 627 flops (1,352 cycles) and have not been measured again.
 
 ``scan-shift-cases`` passes only if the comparison rejects each case on exactly the chain that the case changes. A crash, a missing file or a structural fault fails it.
 
