@@ -27,23 +27,46 @@ top = layout.cell(design)
 if top is None:
     raise RuntimeError(f"gds: no cell {design} in {source}")
 
-# The DEF reader places a hardened block as if its cell had no size, which
-# is wrong in any orientation but R0. Each instance is moved so that its LEF
-# outline starts at the DEF's location again.
+# A hardened block's instance is placed so that its LEF outline, in the
+# instance's orientation, starts at the DEF's location. The DEF reader sets
+# that offset only when it found the block's LEF, which it looks for from
+# the DEF's folder, so the offset is set here in either case.
 import re
 sizes = {}
 for path in lefs.split():
     for name, width, height in re.findall(r"MACRO (\S+).*?SIZE ([\d.]+) BY ([\d.]+)", open(path).read(), re.S):
         if name in blocks.split():
             sizes[name] = pya.DBox(0, 0, float(width), float(height))
+def_text = open(source).read()
+def_units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", def_text).group(1))
+locations = {}
+for name, master, x, y in re.findall(r"^\s*- (\S+) (\S+) .*?\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)", def_text, re.M):
+    if master in sizes:
+        locations[name.replace("\\", "")] = (int(x) / def_units, int(y) / def_units)
+# Either the outline already starts at a DEF location, or the instance's
+# origin stands there.
+def near(point, places):
+    return any(abs(point[0] - x) < 1e-3 and abs(point[1] - y) < 1e-3 for x, y in places)
+
+places = list(locations.values())
+moved = 0
 for instance in list(top.each_inst()):
     outline = sizes.get(instance.cell.name)
     if outline is None:
         continue
     placed = instance.dcplx_trans
     turned = pya.DCplxTrans(placed.mag, placed.angle, placed.is_mirror(), 0, 0) * outline
-    instance.dcplx_trans = pya.DCplxTrans(placed.mag, placed.angle, placed.is_mirror(),
-                                          placed.disp.x - turned.left, placed.disp.y - turned.bottom)
+    box = placed * outline
+    if near((box.left, box.bottom), places):
+        x, y = box.left, box.bottom
+    elif near((placed.disp.x, placed.disp.y), places):
+        x, y = placed.disp.x, placed.disp.y
+    else:
+        raise RuntimeError(f"gds: an instance of {instance.cell.name} at {box} is at no DEF location")
+    instance.dcplx_trans = pya.DCplxTrans(placed.mag, placed.angle, placed.is_mirror(), x - turned.left, y - turned.bottom)
+    moved += 1
+if moved != len(places):
+    raise RuntimeError(f"gds: {len(places)} block instances in the DEF, {moved} placed")
 
 # The DEF reader's cells hold LEF shapes only. They are emptied and marked
 # as ghosts, so that each is filled once, from the first GDS that has it.
