@@ -134,7 +134,7 @@ A row is closed when a recorded run shows the fix at work, and open otherwise, w
      - none
      - None needed.
      - ``make review-report``, which runs the old combinational select and the new ``lane_report`` side by side in Icarus and compares ``rpt_valid`` and ``done`` at every edge and ``rpt_last`` and ``rpt_data`` at every edge with ``rpt_valid`` high. At seed 1 it applies 4,880 resets, 3,129 of them inside a record (626 on a first beat, 487 on a last one), and starts 2,508 records in the first cycle after a release. Lane bench run reset (a reset while a report is stalled), top bench run core_reset.
-     - Open. ``make review-report`` passes at seeds 1 to 3 and ``make review-report-case``, which loads the register at the start only, fails on beat 1. The lane bench (six runs) and the top bench (eight runs) pass on the changed RTL with ``signoff run --only bench``. None of these runs is in a run record yet.
+     - Closed. ``make review-report`` passes at seeds 1 to 3 and ``make review-report-case``, which loads the register at the start only, fails on beat 1 (both CI steps). The lane bench (six runs) and the top bench (eight runs) pass on the changed RTL in the sign-off runs of run dev-1.2 (run record: Release 1.2 sign-off).
    * - C3
      - The interface specification (section "Report bus") says that between records ``rpt_data`` holds the first beat of the last record. After a core reset it is zero until the next start. The ``rpt_last`` term of the beat-ahead select is there only for this sentence, because ``top_rpt`` takes ``rpt_data`` only at an accepted beat.
      - minor (document)
@@ -146,25 +146,25 @@ A row is closed when a recorded run shows the fix at work, and open otherwise, w
      - none
      - None needed.
      - ``make review-report`` with stalls of 1 to 400 cycles on a chosen beat, random and burst back pressure. At seed 1 it stalls 7,877 first beats and 4,693 last beats for two cycles or more. Lane bench runs acquire (last beat held off for 40 cycles), polarity, control, reset and modcod (random back pressure).
-     - Open. Passes in the runs of row C2, not yet in a run record.
+     - Closed. Passes in the runs of row C2 (run dev-1.2).
    * - C5
      - Worked case, all four lanes with ``rpt_valid`` high in one cycle. ``top_rpt`` raises ``rpt_ready`` for one lane from a register and holds it to that lane's last beat. The others wait on their first beat, which is row C4 for as long as the other records take. ``top_rpt`` takes ``rpt_data`` into its holding register only at an accepted beat, so a value while ``rpt_valid`` is low is never used.
      - none
      - None needed.
      - Top bench run apb_reset, whose case generator gives all four lanes the same window at the same cycle, and runs lanes and workload. ``make review-report`` (first beats stalled for up to 400 cycles). The overlap of the four ``rpt_valid`` in the top bench was not looked at in a waveform.
-     - Open. Passes in the runs of row C2, not yet in a run record.
+     - Closed. Passes in the runs of row C2 (run dev-1.2).
    * - C6
      - Worked case, scan shift through the 32 new flops, which are plain flops with an asynchronous reset on the ungated ``clk``. In the scan stage's netlist and chain listing of a lane built from the changed RTL, every ``u_report.rpt_data`` flop is an ``sg13g2_sdfrbpq_1``, 30 in chain 2 and 2 in chain 1. Each ``SCD`` is driven by the element before it in the listing and each ``SCE`` by ``scan_en``, and each ``rpt_data`` pin is driven by one ``sg13g2_buf_1`` from its own flop. The chains grew from 867 to 869 flops to 875 to 877 (3,466 to 3,498 flops, six lockup latches in both builds). The chain table of the Dacnis-ACQ scan chains document (section "Chains") still gives 622 to 627 flops, which neither listing matches.
      - none (minor for the document)
      - None needed in the design. The chain table should be taken again from the listing.
      - Scan-stitched netlist and chain listing of the lane build of the changed RTL, read by a scratch script. The shift simulation (``make scan-shift-lane``) was not run in this review.
-     - Open. It closes when the shift simulation passes on a lane built from the changed RTL and the chain table is updated.
+     - Closed. ``make scan-shift-final`` flushes all 25 chains on the routed netlists of run dev-1.2 (lane chains of 875, 875, 874 and 874 flops, 6 lockup latches), and the scan chains document takes its table from that build's listings.
    * - C7
      - Worked case, every input of ``lane_report`` between a record's start and the beat that carries it. The tag and the stamp come from ``lane_ingress``'s registers of the processed buffer, written only at a window start into that buffer. That buffer stays held until ``report_done``, a cycle after the last beat, and a start never targets a held buffer. ``lock`` is written at the lock decision of ``lane_peak``, and the best and second score, offset and hypothesis only from the correlator's writes between ``corr_start`` and ``peak_start``. ``estimated`` is cleared at the grant and set when estimation starts. MODCOD, frequency, MER and phase are written by ``lane_est`` during estimation, and its clock is gated off in IDLE. ``LOCK_THRESHOLD`` is taken at the grant and the estimation enable is read only when the peak is done. None of them changes while a record is in flight. The change also needs no start while ``rpt_valid`` is high, because a start loads beat 0 while the beat counter stays. ``report_start`` is a one-cycle pulse on leaving PEAK or ESTIMATE, which needs a new grant, and a new request waits for ``report_done``.
      - none
      - None needed.
      - ``make review-report``, whose second phase changes one field group at random edges inside records and whose third starts records inside records. At seed 1, 24,957 beats differ from the old select in the second phase, and each still equals the word of its fields at the register's load. In the third, 5,574 beats differ at 1,782 starts in flight. Lane bench, every report compared with the model, and the top bench.
-     - Open. Passes in the runs of row C2, not yet in a run record.
+     - Closed. Passes in the runs of row C2 (run dev-1.2).
    * - E1
      - Release 1.1 takes the missing neighbour at hypothesis 0 or 7 as a score of zero. The other neighbour's score is never negative, so delta always points inward, and a carrier beyond the centre of bin 0 or 7 gets a larger residual than the f(h*) of release 1.0, never a smaller one. That is the opposite of the reason the specification gives for the rule. A noise-free header at f(7) = 8,960 units has ``s_0`` = 18,378,848 and ``s_-`` = 7,266,936, so delta = -31 and f_c = 8,650. At 1,280 units beyond f(0) or f(7), delta is 6 toward the inside, and the residual of 1,340 falls on the half-turn alias of row E2. Release 1.1 then reports MODCOD 0x29 for 0x2A with the frequency about 2,521 units off, where release 1.0 is exact. At -10 dB, of the windows locked at the right offset 640, 720, 800, 880 and 960 units beyond an outer centre, release 1.1 decodes 32 of 36, 31 of 40, 13 of 37, 2 of 38 and 0 of 35 right, and release 1.0 36, 40, 31, 38 and 35. Inside the outer bins release 1.1 is the better one, with a residual of 40 units for a noise-free header 640 units inside f(0) or f(7), where release 1.0 leaves 640.
      - serious

@@ -250,5 +250,75 @@ One row a run that decided something. Setup and hold are the worst slack at the 
      - 0
      - 4,833,892, 54%
      - Release 1.1 sign-off
+   * - e80
+     - a8ea65e
+     - ``acq_lane``, release 1.1 RTL at 8.000 ns
+     - global route
+     - -0.404 / -4.586
+     - +0.365 / +0.123
+     - 0
+     - 
+     - 698,052, 70%
+     - First timing estimate of the 125 MHz grade
+   * - top11
+     - a8ea65e
+     - ``dacnis_acq``, release 1.1 RTL at 8.000 ns with release 1.1's routed lane views
+     - global route
+     - -0.393 / -3.260
+     - +0.480 / n.r.
+     - 0
+     - 
+     - 54%
+     - First timing estimate of the 125 MHz grade
+   * - d12
+     - 731bf96 without Kogge-Stone carries
+     - ``acq_lane``, report register
+     - GDS
+     - -0.401 / -1.517 at global route; +0.303 / 0 final (flow)
+     - +0.296 / +0.061 (flow)
+     - 0
+     - 0
+     - 70%
+     - Release 1.2 sign-off
+   * - d12
+     - 731bf96 without Kogge-Stone carries
+     - ``dacnis_acq``
+     - global route
+     - +0.021 / 0
+     - +0.566 / +0.125
+     - 0
+     - 
+     - 54%
+     - Release 1.2 sign-off
+   * - ks
+     - 731bf96
+     - ``acq_lane``, Kogge-Stone carries
+     - GDS
+     - -0.114 / -0.346 at global route; +0.273 / 0 final (flow)
+     - +0.344 / +0.093 (flow)
+     - 0
+     - 0
+     - 71% (62.99% at the start)
+     - Release 1.2 sign-off
+   * - dev-1.2
+     - 928f78d
+     - ``acq_lane``
+     - GDS and sign-off run (SIGNOFF PASS, 29 checks)
+     - +0.008 / 0 at global route; +0.017 / 0 (flow, extracted); +0.230 sign-off
+     - +0.296 / +0.064 (flow); +0.097 sign-off
+     - 0
+     - 0
+     - 457,987, 69.44% (62.09% at the start)
+     - Release 1.2 sign-off
+   * - dev-1.2
+     - 928f78d
+     - ``dacnis_acq``
+     - GDS, checks and sign-off run (SIGNOFF PASS, 30 checks)
+     - -0.178 / -0.304 at global route; +0.274 / 0 (flow, extracted); +0.335 sign-off
+     - +0.485 / +0.138 (flow); +0.174 sign-off
+     - 0
+     - 0
+     - 307,699, 54%
+     - Release 1.2 sign-off
 
 n.r. means not recorded. The hold misses before the clock tree are all SRAM inputs fed straight from the wrapper's pin registers, as the specification expects (about 0.65 ns of delay a pin is still to be added).

@@ -1,73 +1,65 @@
 # Dacnis-ACQ
 
-Dacnis-ACQ is the DVB-S2X very-low-SNR header acquisition and carrier logger of a satellite monitoring receiver, in IHP SG13G2 at 115 MHz. Four copies of one hardened lane partition (`acq_lane`) capture 1,024-symbol windows from the channelizer, sweep 64 timing offsets by 8 frequency hypotheses against the VL-SNR header, and measure every locked carrier (MODCOD, frequency, phase, MER). The top level (`dacnis_acq`) schedules 128 carrier contexts, keeps statistics, drains an event log over AXI4-Stream and is configured over APB. The outline is an L beside the channelizer's notch.
+Dacnis-ACQ is the DVB-S2X very-low-SNR header acquisition and carrier logger of a satellite monitoring receiver, in IHP SG13G2. It is specified at 115 MHz, and release 1.2 is its 125 MHz grade. Four copies of one hardened lane partition (`acq_lane`) capture 1,024-symbol windows from the channelizer, sweep 64 timing offsets by 8 frequency hypotheses against the VL-SNR header, and measure every locked carrier (MODCOD, frequency, phase, MER). The top level (`dacnis_acq`) schedules 128 carrier contexts, keeps statistics, drains an event log over AXI4-Stream and is configured over APB. The outline is an L beside the channelizer's notch.
 
-![Routed top level on its L outline, four lanes and the corner with the top's SRAMs (run release-1.1)](doc/images/dacnis_acq_routed.png)
+![Routed top level on its L outline, four lanes and the corner with the top's SRAMs (run dev-1.2)](doc/images/dacnis_acq_routed.png)
 
-**Status: release 1.1, signed off at both levels.** Release 1.1 changes the lane's estimator for the MODCOD error rate and implements both levels again inside the outlines frozen at release 1.0. Run release-1.1 built them with `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit `d4b1553` with an empty build folder and the locked limits beside it. The lane ends SIGNOFF PASS with 29 checks passing and the top SIGNOFF PASS with 30, and every project check passes. Commits after `d4b1553` change only documents, layout pictures, run records and report excerpts, the pending item's text and `runs/signoff.csv`, so the tag `release-1.1` builds the same layout. `signoff run --release` at both levels and `make handoff RUN=release-1.1` ran on the same build and commit (section "Release runs" below). The figures below come from run release-1.1 unless another run is named (`runs/runs.rst`, `runs/2026-12-23-release-1.1.rst`, `runs/signoff.csv`).
+**Status: release 1.2, the 125 MHz grade, signed off at both levels at 8.000 ns.** Release 1.2 runs the core clock at 8.000 ns in `func` at both levels, with the function, the outlines, the pins and every limit of the specification unchanged. A layout signed off at 8.000 ns also meets the specification's 8.695 ns, which stays the locked limit. The sweep and the estimation keep their cycle counts (57,998 and 20,033), so a lane's sweep and estimation take 624 us instead of 679 us, and every carrier's revisit time falls by the same 8%. The figures below come from run dev-1.2, which built both levels from the flow, RTL and constraints of commit `928f78d` and ran `signoff run --record` at both levels and every project check (`runs/2026-12-23-release-1.2.rst`, `runs/runs.rst`, `runs/signoff.csv`). The release commit holds the same content, and its clean-checkout `make signoff` compares its figures with `runs/signoff.csv` in the `record` check.
 
-At Es/N0 = -10 dB the lane now decodes the wrong MODCOD in 3.78e-4 of locked windows (38 of 100,409, 95% interval 2.68e-4 to 5.19e-4), where release 1.0 decoded 3.28e-2 wrong on the same windows (run record: Estimator release 1.1, run A). That is still above the plan's error rate near 1e-4, and `modcod_error_rate` stays in `signoff/pending`: 16 of the 38 errors are polarity errors, which the 68 known symbols bound at 1.13e-4 even with a perfect phase reference.
+## Releases
 
-**Release 1.0** is the tag `release-1.0` (commit `8b7fee8`), unchanged. To build it, check the tag out in a clean checkout and run `make signoff`; its figures are in that commit's README (run closure-3).
+| Release | Core clock | Commit | How to build |
+|---|---|---|---|
+| 1.2, the 125 MHz grade | 8.000 ns | the commit that this README's tag `release-1.2` names; its flow, RTL and constraints are those of `928f78d` | `make signoff` in a clean checkout of that commit |
+| 1.1 | 8.695 ns (115 MHz) | `3964f85` (layout from `d4b1553`, later commits change only documents) | `git checkout 3964f85`, then `make signoff` in a clean checkout with an empty build folder |
+| 1.0 | 8.695 ns | `8b7fee8` | `git checkout 8b7fee8`, then `make signoff` |
 
-**RTL.** The RTL was frozen at commit `0335b21`. Since then two changes have landed, each with its reason: the scheduler registers the report's due time a cycle before the context write (commit `2e97135`, design review row C1), and release 1.1's search in `lane_peak` and `lane_est` (commits `a974361` and `a8a5066`, design review rows R1 and E1 to E8, `signoff/pending`). The lane keeps its outline of 1,002.24 x 1,016.82 um (1,019,098 um2) and its pins, now at 61.77% start utilization against the 54% that sized it; the top is an L of 2,124.48 x 4,180.68 um less the notch of 1,002.24 x 2,071.44 um, 6,805,691 um2 (bounding box 8,881,771 um2).
+A checkout of main carries no tags, so the table gives each release's commit. Release 1.1's README gives its figures (run release-1.1), and release 1.0's its own (run closure-3). The 115 MHz layout of release 1.1 stays buildable from its commit, since every stage is rebuilt from the committed files.
 
 ## Targets
 
-| Target | Specification | Measured | Source |
-|---|---|---|---|
-| Signed off | SIGNOFF PASS at both levels | lane SIGNOFF PASS, 29 checks; top SIGNOFF PASS, 30 checks | sign-off runs, release-1.1 |
-| Core clock, lane | 8.695 ns, setup and hold at slow 1.08 V 125 C with 5% OCV, hold also fast | setup +0.705 ns, hold +0.127 ns over both modes and three corners, extracted | lane sign-off run, release-1.1 |
-| Core clock, top | the same | setup +0.247 ns, hold +0.118 ns | top sign-off run, release-1.1 |
-| DRC, LVS, antennas | clean | both levels: DRC deck clean (862 rules; lane 713 s, top 915 s), LVS clean, no net over the antenna ratio | sign-off runs, release-1.1 |
-| Slew, capacitance, fanout | Liberty and SDC limits | clean at both levels | sign-off runs, release-1.1 |
-| Clock slew at registers | at most 150 ps at typical | lane 73.2 ps, top 78.6 ps | sign-off runs, release-1.1 |
-| Static IR drop | 1.2% lane, 1.8% top | lane 0.070%, top 0.317% | sign-off runs, release-1.1 |
-| Outline | lane 1,019,100 um2, top 8,881,800 um2 (goals) | 1,019,098 and 8,881,771 um2 | sign-off runs, release-1.1 |
-| Lane outline | frozen at release 1.0, sized at 54% start utilization | 2,088 sites by 265 rows; 61.77% at the floorplan, 65.47% after placement | floorplan check and channel-widths, release-1.1 |
-| Channels between lanes | at most 40 um | 37.80 um (spine 120 um) | channel-widths, release-1.1 |
-| Pin to capture SRAM write | at most 5 cycles, equal in all lanes | 5 clocked elements for every data, valid and start bit in all four lanes | stage-count, release-1.1 |
-| Flat timing | both modes, slow and fast, four instances, extracted | func: setup +0.235 ns (chip, slow), hold +0.105 ns (fast); through each lane at slow, setup +0.503, +0.235, +0.564 and +1.151 ns; shift: setup +7.331 ns, hold +0.105 ns | flat-timing, release-1.1 |
-| Sweep | 460,000 / `DATAPATHS` cycles, goal sweep_work at most 480,000 | 57,998 cycles at 8 datapaths, 463,984 | lane bench, release-1.1 |
-| Estimation | 22,000 cycles in the specification | 20,033 cycles (20,023 in release 1.0) | lane bench, release-1.1 |
-| Lane size | about 17,000 cells | 21,817 cells at 8 datapaths (18,923 in release 1.0); the estimator's level store adds 768 flops | lane sign-off run, release-1.1 |
-| Top logic | about 12,000 cells | 8,144 cells | top sign-off run, release-1.1 |
-| Power | | lane 23.5 mW on the bench workload, top 109.3 mW with four lanes | sign-off runs, release-1.1 |
-| Lane bench | mutants 26/30 and 14/20, coverage 90% | 29/30 and 19/20, 100% lines and branches, gate-level runs pass; second draw 27/30 and 19/20 | lane sign-off run, release-1.1; run record: Lane bench for release 1.1 |
-| Top bench | the same bars | 29/30 and 18/20, 99.81% lines and 99.53% branches, gate-level runs pass; second draw 28/30 and 20/20 | top sign-off run, release-1.1; run record: Top verification debts |
-| Report stamp held while a record waits | precondition of the scheduler change | asserted over 60,000 records, fails with the stamp moved | `make bench-stamp`, `make bench-stamp-case` |
-| No unknown control output after reset | four-state simulation | clean at both levels | four-state, release-1.1 |
-| Scan | every chain shifts | lane: 4 chains of 867, 867, 866 and 866 flops, 6 lockup latches; top: 4 chains of 458, 457, 458 and 457 on `clk`, 87 on `pclk`, and each lane's 4 through the top's scan pins; all 25 flushed on the routed netlists of both levels | scan-shift, release-1.1 |
-| MODCOD at -10 dB Es/N0 | error rate near 1e-4 in the plan | 3.78e-4 (95% interval 2.68e-4 to 5.19e-4) over 100,409 locked windows, release 1.0 3.28e-2; polarity alone bound at 1.13e-4 | estimator comparison run A, listed in `signoff/pending` |
+| Target | Specification | Release 1.2 grade | Measured | Source |
+|---|---|---|---|---|
+| Signed off | SIGNOFF PASS at both levels | the same at 8.000 ns | lane SIGNOFF PASS, 29 checks; top SIGNOFF PASS, 30 checks | sign-off runs, dev-1.2 |
+| Core clock | 8.695 ns (115 MHz), the longest period | 8.000 ns (125 MHz), goal `period_ns` at most 8.000 at both levels | 8.000 ns at both levels | sign-off runs, dev-1.2 |
+| Setup and hold, lane | at slow 1.08 V 125 C with 5% OCV, 0.25 ns setup and 50 ps hold uncertainty, hold also fast | at 8.000 ns | setup +0.230 ns, hold +0.097 ns over both modes and three corners, extracted | lane sign-off run, dev-1.2 |
+| Setup and hold, top | the same | at 8.000 ns | setup +0.335 ns, hold +0.174 ns | top sign-off run, dev-1.2 |
+| DRC, LVS, antennas | clean | | both levels: DRC deck clean (lane 543 s, top 759 s), LVS clean, no net over the antenna ratio | sign-off runs, dev-1.2 |
+| Slew, capacitance, fanout | Liberty and SDC limits | | clean at both levels | sign-off runs, dev-1.2 |
+| Clock slew at registers | at most 150 ps at typical | | lane 77.6 ps, top 118.3 ps | sign-off runs, dev-1.2 |
+| Static IR drop | 1.2% lane, 1.8% top | | lane 0.080%, top 0.330% | sign-off runs, dev-1.2 |
+| Power on the bench workload | | at 125 MHz | lane 25.76 mW, top 124.0 mW with four lanes counted at the lane's own 25.76 mW | sign-off runs, dev-1.2; `make lane-power-check` |
+| Outline | lane 1,019,100 um2, top 8,881,800 um2 (goals) | unchanged | 1,019,098 and 8,881,771 um2 | sign-off runs, dev-1.2 |
+| Lane outline | frozen at release 1.0, sized at 54% start utilization | unchanged | 2,088 sites by 265 rows; 62.09% at the floorplan, 66% after placement, 69% after the clock tree, 69.44% final | floorplan check and stage reports, dev-1.2 |
+| Channels between lanes | at most 40 um | | 37.80 um (spine 120 um) | channel-widths, dev-1.2 |
+| Pin to capture SRAM write | at most 5 cycles, equal in all lanes | | 5 clocked elements for every data, valid and start bit in all four lanes | stage-count, dev-1.2 |
+| Flat timing | both modes, slow and fast, four instances, extracted | at 8.000 ns | func: setup +0.017 ns (chip, slow, inside lane 1's `u_est`), hold +0.068 ns (fast); through each lane at slow, setup +0.260, +0.061, +0.719 and +0.599 ns; shift: setup +6.533 ns, hold +0.068 ns. Lane ports: every setup figure of the lane's views on the safe side of flat timing (outputs by 0.045 to 0.096 ns, inputs 0.099 to 0.377 ns); early outputs up to 0.111 ns optimistic, so hold across the lane boundary is signed off flat | flat-timing, dev-1.2 |
+| Sweep | 460,000 / `DATAPATHS` cycles, goal sweep_work at most 480,000 | 624 us at 125 MHz | 57,998 cycles at 8 datapaths, 463,984 | lane bench, dev-1.2 |
+| Estimation | 22,000 cycles | | 20,033 cycles | lane bench, dev-1.2 |
+| Lane size | about 17,000 cells | | 22,039 cells at 8 datapaths (21,817 in release 1.1); the report register adds 32 flops | lane sign-off run, dev-1.2 |
+| Top logic | about 12,000 cells | | 8,144 cells | top sign-off run, dev-1.2 |
+| Lane bench | mutants 26/30 and 14/20, coverage 90% | benches locked | 29/30 and 19/20, 100% lines and branches, gate-level runs pass | lane sign-off run, dev-1.2 |
+| Top bench | the same bars | benches locked | 29/30 and 18/20, 99.81% lines and 99.53% branches, gate-level runs pass | top sign-off run, dev-1.2 |
+| Report register | port behaviour unchanged | | old and new `lane_report` side by side, identical on every cycle with `rpt_valid` high; fails with the register loaded at the start only | `make review-report`, `make review-report-case` |
+| No unknown control output after reset | four-state simulation | | clean at both levels | four-state, dev-1.2 |
+| Scan | every chain shifts | | lane: 4 chains of 875, 875, 874 and 874 flops, 6 lockup latches; top: 4 chains of 458, 458, 457 and 457 on `clk`, 87 on `pclk`, and each lane's 4 through the top's scan pins; all 25 flushed on the routed netlists | scan-shift, dev-1.2 |
+| MODCOD at -10 dB Es/N0 | error rate near 1e-4 in the plan | unchanged from release 1.1 | 3.78e-4 (95% interval 2.68e-4 to 5.19e-4) over 100,409 locked windows | estimator comparison run A (release 1.1), listed in `signoff/pending` |
 
 ## Closed in this release
 
-- The lane's search (Dacnis-ACQ specification, sections "Interpolation", "Fine frequency search" and "Walsh index and frequency"): a paired first stage on a 12-bit level store, interpolation at the outer hypotheses with the mean score as the missing neighbour, and a refined frequency. Against release 1.0 on the same model windows: -8 dB 0 errors in 20,000 (1.55e-2 before), -12 dB 6.07e-3 (6.37e-2), carriers in the outer bins 7.57e-3 (4.44e-2), strong and saturated windows 0 in 15,660 locked (1.03e-2), no false lock on 55,000 noise windows with either, frequency error 4.26 units RMS (6.65) at -10 dB (run record: Estimator release 1.1).
-- A fresh review of the change (design review rows E1 to E8). It found the first rule for the outer hypotheses pulling carriers beyond the outer centres inward (E1), which was changed before implementation, and the half-turn limit that the specification now states (E2).
-- The lane bench's modcod run holds windows that release 1.0 decodes wrong and release 1.1 right, windows beyond the outer centres and the new search's corners; it fails on release 1.0's RTL and on the first outer rule.
-- The floorplan check holds the frozen lane outline, with a bad case of a taller core.
-- The report stamp's stability while a record waits is asserted by a bench of the scheduler and report arbiter (`make bench-stamp`, in CI, seen to fail with the stamp moved).
-- The OpenSTA warnings of `make clock-structure` (1,358 of 1,367 a session) came from clock-tree dummy loads with open outputs; the flat design script no longer asks for their nets, and the nine that remain are described in the project checks document.
-- Top mutant survivor seed-2 10 is caught by `test=lanes`.
+- Constraints at 8.000 ns. The period is set once a level, as the `clk` entry of its design description, and `constraints/core_period.tcl` hands it to both SDC files and to synthesis; the reset and APB bounds of one core period follow it, and each level's sign-off configuration holds `period_ns` at 8.000 ns or less. The lane port budgets are derived again (3.75 ns inside the lane on the hub ports, 5.75 ns on the symbol ports, 4.25 ns for the reset tree; Dacnis-ACQ constraints and floorplan, section "Lane port budgets").
+- A first estimate by path class (run record: First timing estimate of the 125 MHz grade). The release 1.1 layouts time at +0.010 ns (lane) and -0.448 ns (top, lane 1's report outputs) at 8.000 ns, and their global routes at -0.404 ns and -0.393 ns. Every SRAM read lands in the wrapper's register beside its macro, at +0.27 to +0.49 ns at global route and +0.275 to +0.490 ns on the routed layouts of run dev-1.2.
+- The lane's report data leave from a register beside its pins (commit `0855bf4`), so the hub gets most of the cycle on the report bus; the ports behave exactly as before on every cycle with `rpt_valid` high. A fresh review worked a record right after reset, back pressure, four lanes at once, scan shift and every field's stability through it (design review rows C2 to C7, all closed).
+- The lane's global-route estimate carried 33% too much wire capacitance; its layer capacitances are now fitted to its own extraction (run record: Global-route timing estimate of the lane). Global route also removes rebuffer chains after every setup repair and sizes for setup once the moved hold cells have their routes. Kogge-Stone carries were tried on the old estimate and taken out again, since the routed lane gained nothing from them.
+- The top counts each lane at the lane's own sign-off power (`make lane-power`), and `make signoff` fails on a stale figure (`make lane-power-case` shows release 1.1's 22.5 mW failing).
+- The stream-out now places a rotated lane from the DEF's location whether or not KLayout finds the lane's LEF, which had made the top's GDS depend on the build folder's path.
 
 ## Open
 
-- MODCOD error rate at -10 dB: 3.78e-4 against the plan's near 1e-4 (`signoff/pending`). The 68 known symbols bound the polarity alone at 1.13e-4, and 15 of the 22 index errors of run A are half-turn aliases of windows whose coarse frequency is about 1,250 units or more off (design review row E2).
-- In the outer bins, carriers within 40 units of the sweep's edge (1,240 to 1,280 units beyond an outer centre) decode slightly worse than in release 1.0 (129 errors against 107 in 234 windows, within noise by a sign test), and the MER reads 0.07 to 0.09 dB higher than release 1.0's, its own bias no longer hidden by the frequency error (run record: Estimator release 1.1).
-- The top's sign-off counts each lane at 22.5 mW (`macro_mw.acq_lane` in `signoff/dacnis_acq.toml`, the lane's power in run hub-route), below release 1.1's 23.5 mW. A power and IR run on the release-1.1 build with a scratch copy of the configuration at 23.5 mW reads 113.3 mW and 0.319% of drop (limit 1.8%), against the 109.3 mW and 0.317% of the sign-off run. The configuration is to follow at the next sign-off run.
-- Mutants, none proved: at the lane the survivors that by reading change no output (the estimator's clock gate, refgen's unreset delay, `step` in the retune walk, `load_y`, and control 98, a sum bit that the retune walk never sets); at the top default 27 and control 101 and 103 (103 is caught by the stamp bench, which does not count for the bars), and seed-2 4 and 15 (run records: Lane bench for release 1.1, Top verification debts).
-
-## Release runs
-
-All from the checkout of run release-1.1 (commit `d4b1553`), after `make signoff`:
-
-| Command | Result |
-|---|---|
-| `make signoff SIGNOFF_ARGS=--record` | lane SIGNOFF PASS, 29 checks; top SIGNOFF PASS, 30 checks; project checks and scan shift pass; `runs/signoff.csv` |
-| `signoff run signoff/acq_lane.toml --release` | SIGNOFF PASS, 30 checks (`record` included) |
-| `signoff run signoff/dacnis_acq.toml --release` | SIGNOFF PASS, 31 checks (`record` included) |
-| `make lane-ports` | 128 rows: every setup figure of the top's own timing on the safe side of flat timing (outputs by at most 0.104 ns, inputs 0.544 ns); early outputs up to 1.70 ns optimistic, so hold across the lane boundary is signed off flat as in release 1.0 (`runs/lane_ports.txt`) |
-| `make handoff RUN=release-1.1` | 30 views and their manifest: GDS, LEF, Liberty per corner, netlists, SPEF per corner, SDC per mode and flat timing reports of both levels; the manifest reads the tree as dirty because `--record` had rewritten `runs/signoff.csv` (`runs/handoff_manifest.txt`) |
+- MODCOD error rate at -10 dB: 3.78e-4 against the plan's near 1e-4 (`signoff/pending`), unchanged from release 1.1 since the search's RTL is the same. The 68 known symbols bound the polarity alone at 1.13e-4, and 15 of the 22 index errors of run A are half-turn aliases of windows whose coarse frequency is about 1,250 units or more off (design review row E2).
+- In the outer bins, carriers within 40 units of the sweep's edge decode slightly worse than in release 1.0 (129 errors against 107 in 234 windows, within noise), and the MER reads 0.07 to 0.09 dB higher than release 1.0's (run record: Estimator release 1.1).
+- The flow's own timing of the final lane reads about 0.2 ns below sign-off on the same extraction (+0.017 against +0.230 ns), on deep paths inside `u_est`; the cause was not traced. The top's global-route stage took 2,683 s against 1,018 s in an earlier run of the same top RTL, mostly in electrical repair; not looked into.
+- Mutants, none proved: at the lane the estimator's clock gate and control 98 (a sum bit that the retune walk never sets), with refgen's unreset delay, `step` in the retune walk and `load_y` from earlier draws; at the top default 27 and control 101 and 103 (103 is caught by the stamp bench, which does not count for the bars), and seed-2 4 and 15 (run records: Lane bench for release 1.1, Top verification debts). The mutant draws of this release's sign-off runs are listed in the run record.
 
 ## Layout
 
@@ -83,17 +75,18 @@ All from the checkout of run release-1.1 (commit `d4b1553`), after `make signoff
 | Symbol-port pin order | `doc/symbol_pins.rst` |
 | Runs | `runs/runs.rst` and one record a decision |
 
-`rtl/` holds the SystemVerilog (`common/` wrappers, `lane/`, `top/`), `tb/` the two benches, `model/` the Python reference model, `tests/cases/` the generated stimulus, `flow/` and `constraints/` the physical flow, and `signoff/` the sign-off configuration with the specification's locked limits.
+`rtl/` holds the SystemVerilog (`common/` wrappers, `lane/`, `top/`), `tb/` the two benches (locked), `model/` the Python reference model, `tests/cases/` the generated stimulus and bad cases, `tests/review/` the review bench of the report register, `flow/` and `constraints/` the physical flow, and `signoff/` the sign-off configuration with the specification's locked limits.
 
 ## Tools
 
-The build needs the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`, Yosys with `read_slang`, OpenROAD, OpenSTA, Verilator, KLayout, Python 3 with NumPy, and the `signoff` command, which is this project's sign-off. Only SIGNOFF PASS from `signoff run` counts as signed off.
+The build needs the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`, Yosys with `read_slang`, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, and the `signoff` command, which is this project's sign-off. Only SIGNOFF PASS from `signoff run` counts as signed off.
 
 ## Use
 
 ```
 make flow            # both levels to GDS, the top with the routed lane's views
-make signoff         # flow, the sign-off command at both levels, and the project checks
+make signoff         # flow, the sign-off command at both levels, the lane power check and the project checks
+make lane-power      # write the lane run's power into signoff/dacnis_acq.toml (generated)
 make pictures        # doc/images from the placed and routed databases
 make handoff         # GDS, LEF, Liberty, netlists, SPEF, SDC and flat timing of both levels, with a manifest, in build/handoff
 make checks          # the project's checks: stage count, channels, four-state, flat timing, lane clocks
@@ -102,10 +95,11 @@ make pin-order       # doc/symbol_pins.rst, the symbol-port pin order for the ch
 make bench-lane      # signoff: lock, design, bench, coverage and mutants of acq_lane
 make bench-top       # the same for dacnis_acq
 make bench-stamp     # the scheduler and report arbiter alone, with the report stamp asserted
+make review-report   # the report register's review bench
 make early-lane      # signoff --early on the placed lane
 make model-test      # model self-checks
 make cases           # regenerate tests/cases from the model
 bash .ci/run         # what CI runs
 ```
 
-`build/` may be a link to a cache folder. Each flow stage is skipped while the content of its inputs is unchanged.
+The core period is the `clk` entry of `designs/acq_lane.json` and `designs/dacnis_acq.json`. `build/` may be a link to a cache folder. Each flow stage is skipped while the content of its inputs is unchanged.
