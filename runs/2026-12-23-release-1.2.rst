@@ -205,6 +205,11 @@ Final figures
 
 The flow's own timing of the final lane reads +0.017 ns where sign-off reads +0.230 ns on the same extraction, as in release 1.1 (+0.579 against +0.705 ns). The gap is on deep paths inside ``u_est``, and we did not trace it.
 
+Release run
+-----------
+
+Run release-1.2 is ``make signoff`` from a clean checkout of commit 5787680 with an empty build folder and the locked files beside it (1 h 37 min). Its final DEF files equal run dev-1.2's byte for byte at both levels, its sign-off figures and flat timing excerpts are the same, and both sign-off runs end SIGNOFF PASS, the lane with 30 checks and the top with 31, ``record`` passing against ``runs/signoff.csv``. ``signoff run --release`` on that build gives SIGNOFF PASS at both levels, and ``make handoff RUN=release-1.2`` wrote 30 views with a manifest that reads the tree as clean.
+
 Project checks
 --------------
 

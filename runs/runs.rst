@@ -320,5 +320,15 @@ One row a run that decided something. Setup and hold are the worst slack at the 
      - 0
      - 307,699, 54%
      - Release 1.2 sign-off
+   * - release-1.2
+     - 5787680
+     - both levels
+     - ``make signoff`` from a clean checkout (SIGNOFF PASS, lane 30 and top 31 checks, ``record`` included); ``--release`` at both levels SIGNOFF PASS; ``make handoff``
+     - same as dev-1.2: final DEFs identical byte for byte
+     - same as dev-1.2
+     - 0
+     - 0
+     - same as dev-1.2
+     - Release 1.2 sign-off
 
 n.r. means not recorded. The hold misses before the clock tree are all SRAM inputs fed straight from the wrapper's pin registers, as the specification expects (about 0.65 ns of delay a pin is still to be added).

@@ -4,13 +4,13 @@ Dacnis-ACQ is the DVB-S2X very-low-SNR header acquisition and carrier logger of 
 
 ![Routed top level on its L outline, four lanes and the corner with the top's SRAMs (run dev-1.2)](doc/images/dacnis_acq_routed.png)
 
-**Status: release 1.2, the 125 MHz grade, signed off at both levels at 8.000 ns.** Release 1.2 runs the core clock at 8.000 ns in `func` at both levels, with the function, the outlines, the pins and every limit of the specification unchanged. A layout signed off at 8.000 ns also meets the specification's 8.695 ns, which stays the locked limit. The sweep and the estimation keep their cycle counts (57,998 and 20,033), so a lane's sweep and estimation take 624 us instead of 679 us, and every carrier's revisit time falls by the same 8%. The figures below come from run dev-1.2, which built both levels from the flow, RTL and constraints of commit `928f78d` and ran `signoff run --record` at both levels and every project check (`runs/2026-12-23-release-1.2.rst`, `runs/runs.rst`, `runs/signoff.csv`). The release commit holds the same content, and its clean-checkout `make signoff` compares its figures with `runs/signoff.csv` in the `record` check.
+**Status: release 1.2, the 125 MHz grade, signed off at both levels at 8.000 ns.** Release 1.2 runs the core clock at 8.000 ns in `func` at both levels, with the function, the outlines, the pins and every limit of the specification unchanged. A layout signed off at 8.000 ns also meets the specification's 8.695 ns, which stays the locked limit. The sweep and the estimation keep their cycle counts (57,998 and 20,033), so a lane's sweep and estimation take 624 us instead of 679 us, and every carrier's revisit time falls by the same 8%. The figures below come from run dev-1.2, which built both levels from the flow, RTL and constraints of commit `928f78d` and ran `signoff run --record` at both levels and every project check (`runs/2026-12-23-release-1.2.rst`, `runs/runs.rst`, `runs/signoff.csv`). Run release-1.2 then ran `make signoff` from a clean checkout of the release commit `5787680` with an empty build folder and the locked files beside it, in 1 h 37 min: both levels gave the same final DEF files byte for byte, the same sign-off figures and the same flat timing excerpts, and the `record` check passed against `runs/signoff.csv` (section "Release runs").
 
 ## Releases
 
 | Release | Core clock | Commit | How to build |
 |---|---|---|---|
-| 1.2, the 125 MHz grade | 8.000 ns | the commit that this README's tag `release-1.2` names; its flow, RTL and constraints are those of `928f78d` | `make signoff` in a clean checkout of that commit |
+| 1.2, the 125 MHz grade | 8.000 ns | `5787680` (flow, RTL and constraints of `928f78d`; later commits change only documents and run records) | `git checkout 5787680`, then `make signoff` in a clean checkout with an empty build folder |
 | 1.1 | 8.695 ns (115 MHz) | `3964f85` (layout from `d4b1553`, later commits change only documents) | `git checkout 3964f85`, then `make signoff` in a clean checkout with an empty build folder |
 | 1.0 | 8.695 ns | `8b7fee8` | `git checkout 8b7fee8`, then `make signoff` |
 
@@ -60,6 +60,17 @@ A checkout of main carries no tags, so the table gives each release's commit. Re
 - In the outer bins, carriers within 40 units of the sweep's edge decode slightly worse than in release 1.0 (129 errors against 107 in 234 windows, within noise), and the MER reads 0.07 to 0.09 dB higher than release 1.0's (run record: Estimator release 1.1).
 - The flow's own timing of the final lane reads about 0.2 ns below sign-off on the same extraction (+0.017 against +0.230 ns), on deep paths inside `u_est`; the cause was not traced. The top's global-route stage took 2,683 s against 1,018 s in an earlier run of the same top RTL, mostly in electrical repair; not looked into.
 - Mutants, none proved: at the lane the estimator's clock gate and control 98 (a sum bit that the retune walk never sets), with refgen's unreset delay, `step` in the retune walk and `load_y` from earlier draws; at the top default 27 and control 101 and 103 (103 is caught by the stamp bench, which does not count for the bars), and seed-2 4 and 15 (run records: Lane bench for release 1.1, Top verification debts). The mutant draws of this release's sign-off runs are listed in the run record.
+
+## Release runs
+
+All from the clean checkout of commit `5787680` (run release-1.2):
+
+| Command | Result |
+|---|---|
+| `make signoff` | lane SIGNOFF PASS, 30 checks; top SIGNOFF PASS, 31 checks (`record` included, against `runs/signoff.csv` of run dev-1.2); lane power check current; project checks and scan shift of all 25 chains pass |
+| `signoff run signoff/acq_lane.toml --release` | SIGNOFF PASS, 30 checks |
+| `signoff run signoff/dacnis_acq.toml --release` | SIGNOFF PASS, 31 checks |
+| `make handoff RUN=release-1.2` | 30 views and their manifest, which reads the tree as clean (`runs/handoff_manifest.txt`) |
 
 ## Layout
 
