@@ -11,6 +11,7 @@ JOBS ?= 8
 include flow/flow.mk
 include scripts/checks.mk
 include scripts/review.mk
+include flow/picture.mk
 
 .PHONY: all handoff handoff-files handoff-cases handoff-manifest-case handoff-abstract-case handoff-sdc-case handoff-views-case pin-order pin-order-check pin-order-case power-sources lane-power lane-power-check lane-power-case pictures cases model-test bench-lane bench-top mutants-lane mutants-top early-lane early-top ci
 
@@ -241,8 +242,8 @@ pictures: lane-gds top-gds
 	klayout -zz -rd boxes=$(LANE_BUILD)/4_place_boxes.csv -rd picture=doc/images/acq_lane_placed.png -rd width=500 -rd height=505 -r scripts/layout_picture.py
 	env ODB=$(TOP_BUILD)/4_place.odb CSV=$(TOP_BUILD)/4_place_boxes.csv $(OPENROAD) -no_init -exit scripts/layout_cells.tcl
 	klayout -zz -rd boxes=$(TOP_BUILD)/4_place_boxes.csv -rd picture=doc/images/dacnis_acq_placed.png -rd width=300 -rd height=590 -r scripts/layout_picture.py
-	klayout -zz -r flow/picture.py -rd gds=$(LANE_BUILD)/6_final.gds -rd picture=doc/images/acq_lane_routed.png -rd width=500
-	klayout -zz -r flow/picture.py -rd gds=$(TOP_BUILD)/6_final.gds -rd picture=doc/images/dacnis_acq_routed.png -rd width=300
+	klayout -zz -r flow/picture.py -rd gds=$(LANE_BUILD)/6_final.gds -rd def_file=$(LANE_BUILD)/6_final.def -rd picture=doc/images/acq_lane_routed.png -rd width=500
+	klayout -zz -r flow/picture.py -rd gds=$(TOP_BUILD)/6_final.gds -rd def_file=$(TOP_BUILD)/6_final.def -rd picture=doc/images/dacnis_acq_routed.png -rd width=300
 
 # The whole sign-off: both levels to GDS, the command at each level, and
 # the project's own checks. It takes hours and runs outside CI. Misses
