@@ -12,6 +12,7 @@ include flow/flow.mk
 include scripts/checks.mk
 include scripts/review.mk
 include flow/picture.mk
+include scripts/power.mk
 
 .PHONY: all handoff handoff-files handoff-cases handoff-manifest-case handoff-abstract-case handoff-sdc-case handoff-views-case pin-order pin-order-check pin-order-case power-sources lane-power lane-power-check lane-power-case pictures cases model-test bench-lane bench-top mutants-lane mutants-top early-lane early-top ci
 
