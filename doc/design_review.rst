@@ -213,3 +213,67 @@ A row is closed when a recorded run shows the fix at work, and open otherwise, w
      - None needed. RTL, model and specification agree.
      - Every estimated window of the lane bench, with index 63 winners in runs acquire and polarity (half_down, polarity_b), F1 = -1,248 in run control (single), and F1 = 1,248 in run modcod (last_pair, whose best pair figure is the last one of the first stage, index 63 of s = 20).
      - Closed. Run bench-1.1-outer passes (run record: Lane bench for release 1.1).
+
+Release 1.3
+-----------
+
+Row C15 was found by the netlist comparison of the first layout of release 1.3. Rows C8 to C14 come from a review of the clock gates of release 1.3, read against the specification alone. Synthesis now gates every set of four or more flops in the listed units that share a clock and an enable with an ``sg13g2_slgcp_1``, which gives 44 gates over 1,137 flops in the lane and 36 gates over 1,351 flops at the top. The SRAM wrappers load their pin registers only with a request and their output register only in the cycle after a read. The benches of ``make review-gates`` (``scripts/review_gates.mk``) synthesize a unit with the gate block of ``flow/synth.tcl`` itself, delay every register output of that netlist by 50 ps as the scan shift simulation does, and compare it with its RTL in Icarus, with the kit's cell and SRAM models. They ran at seeds 1 to 5 in run gates-review, on the working tree of c860378 with the change. The netlist figures come from the lane's synthesis and scan stages of the change and from the top's synthesis. The top had not been placed, so its scan stage was not looked at.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 7 22 19 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - C15
+     - The lane's clock tree put four free-running registers (``u_corr.read_odd[3]``, ``u_corr.writing``, ``u_corr.u_refgen.low_first`` and ``u_corr.u_refgen.low_last_delay[1]``) behind the estimator's gate ``u_est.u_cg``. The tree stage moves a register that the tree builder hung on a branch net onto the nearest leaf of the same root, and it found the leaves with the pattern ``clkbuf_leaf_*_clk_regs``, which also matches ``clkbuf_leaf_12_u_est.gated_clk_regs``. With six gates in release 1.2 the nearest leaf was always one of ``clk``'s own. With 44 more gates the lane netlist after the tree stage stops reporting: ``make netlist-compare`` on it fails at clock cycle 79,340 of test ``acquire`` (``rpt_valid`` 0 against 1), while the netlist of the scan stage passes, and sign-off's gate-level simulation of the final netlist fails every test with "no report 82512 cycles after the grant" (run dev-1.3a).
+     - serious
+     - The leaf's name must now end in exactly its own root's name (``flow/cts.tcl``).
+     - ``make netlist-compare`` on the netlists of the scan and tree stages, and a comparison of every register's clock root between the two, which found the four registers.
+     - Closed when the netlist comparison and sign-off's gate-level simulation pass on the lane of the fix.
+   * - C8
+     - Flops whose synchronous reset has priority over their enable (``$_SDFFE_`` after ``synth``) get no gate and keep their enable as a feedback mux. ``dfflegalize`` unmaps the enable of such a flop before it turns the reset into logic, so the flop stays on its ungated clock. In the lane 182 of them sit in sets of four or more that share a clock and an enable, 94 in ``lane_est``, 40 in ``lane_peak`` (``u_peak.remainder`` among them), 26 in ``lane_refgen`` and 22 in ``lane_corr``. The top has none. The ten flops of ``lane_est`` whose enable has priority (``$_SDFFCE_``, six scrambler bits, ``known``, ``position[9:8]`` and ``remainder[0]``) keep their enable and take the reset value through a mux on D, and nine of them are behind inserted gates. No gate enable in either netlist is therefore derived from a synchronous reset.
+     - minor (power)
+     - Suggested, not in the flow. Allow the four ``$_SDFFCE_`` types in the ``dfflegalize`` call, so that such a reset is folded into the enable (enable or reset) and the gate also opens in the reset cycle, and run ``opt_merge`` and ``opt_clean`` before ``clockgate``. ``clockgate`` groups flops by the enable net exactly as it finds it, and ``dfflegalize`` makes one OR gate for each flop. A unit synthesis of ``lane_peak`` with both changes gates 161 flops behind 6 gates instead of 121 behind 5. It was not simulated.
+     - A probe of the lane's synthesis written just before the gate block (flop types and enables of the gated units), and the flop names of the lane's synthesized netlist, which keep their type before legalization.
+     - Open. It closes with the change above and a gated bench of a unit with such resets, or when the power figures of release 1.3 are accepted without it.
+   * - C9
+     - Worked case, the first load after a reset of each domain. Core domain, SRAM wrapper: a read of word 5 is presented in the first cycle after ``rst_n`` rises (cycle 519 of the SRAM bench). ``enable_q`` is 1 in 520, ``reading_q`` in 521, the output register's gate passes the edge that ends 521, and ``read_data`` holds word 5 from 522, which is t+3. The pin registers' gate opens on ``request`` itself, so the first request is loaded at the end of its own cycle. ``enable_q`` has the wrapper's only reset, and ``reading_q``, which has none, is 0 from the second edge of a reset, so a reset shorter than two cycles at power-up may let the output register load once before the first read, when its content has no meaning. APB domain: an access whose setup phase is the cycle in which ``presetn`` rises (pclk cycle 5 of the ``top_apb`` bench) is pending in 6 and launched in 8, when ``settle`` reaches 0. ``launch`` opens the gate of ``held_addr``, ``held_wdata`` and ``held_write`` for the edge that ends 8, the request rises in 9, and ``apb_pready`` is 1 in 15. ``apb_prdata``, which has an asynchronous reset behind its own gate (``finish`` or ``refuse``), is first loaded by that completion. In ``lane_est`` the inserted gates sit behind ``u_cg``, which is closed in IDLE after a reset. At ``start`` ``u_cg`` passes one edge and so does the gate of the scrambler's set, whose enable is IDLE, PILOT_SETUP or a symbol arrival, so the scrambler loads 0x1136 at the same edge as in the RTL.
+     - none
+     - None needed.
+     - ``make review-gates``. The SRAM bench runs release 1.2's wrappers, those of release 1.3 and their gated netlists side by side against the port timing of the specification, and reads every word of the three macros back at the end. Over seeds 1 to 5 it compares 585,718 reads in 700,988 cycles of each width. The benches of ``lane_regs``, ``top_apb`` and ``top_regs`` compare every output of the RTL and the gated netlist in every cycle of its domain. ``make review-gates-case`` moves the output register's gate to ``enable_q`` (``tests/cases/sram_gate_early_enable.sed``), a gate that opens a cycle before the data. ``lane_est`` was only read.
+     - Closed. ``make review-gates`` passes at seeds 1 to 5 in run gates-review, and ``make review-gates-case`` fails at the first read after the first reset (cycle 522, the gated netlist unknown against word 5) and later with the previous read's word.
+   * - C10
+     - Worked case, a reset in mid-traffic with a gate closed. SRAM wrapper: a read of word 9 in cycle 524 with ``rst_n`` low from 525. ``enable_q`` is 1 in 525 and the macro reads at the edge that ends it. ``reading_q`` is 1 in 526 while the reset is on, the output register loads, and ``read_data`` holds word 9 from 527. From 526 on ``enable_q`` stays 0 and the pin registers' gate stays closed, so the access in progress is performed and no later access follows, as the specification requires. The flops with an asynchronous reset behind a closed gate (the counters and ``map_address`` of ``lane_regs``, ``apb_prdata`` of ``top_apb``, ``interval``, ``mem_addr`` and ``mem_rdata`` of ``top_regs``) are cleared by the reset itself and need no clock edge. The flops without a reset behind a gate (the wrappers' pin registers, ``held_*`` of ``top_apb`` and the capture registers of ``top_regs``) keep their value through the reset, as their enable flops did. ``top_apb`` relies on this, since a request that crossed before an APB reset is performed from ``held_*``.
+     - none
+     - None needed.
+     - ``make review-gates``, with resets at random points. Over seeds 1 to 5 the SRAM bench performs 3,750 reads at an edge inside a reset, ``lane_regs`` takes 5,987 resets, ``top_apb`` 19,168 APB resets and 8,533 core resets in 137,025 accesses, and ``top_regs`` 2,807 resets in 50,262 accesses. The ``top_apb`` bench keeps the rising edges of the two clocks at least 0.5 ns apart, with one of five phases a seed. With a drifting phase the netlist's 50 ps output delay lets a synchronizer of the netlist sample another value than that of the RTL, and an ungated netlist of ``top_apb`` then differs from the RTL exactly as the gated one does (11,304 comparisons at seed 2).
+     - Closed. Passes at seeds 1 to 5 in run gates-review.
+   * - C11
+     - Worked case, an enable that falls in the cycle a bank is read. ``LOCK_THRESHOLD`` written on the ``cfg_*`` port in cycle 5 of the ``lane_regs`` bench holds 0x155 from cycle 6, where ``cfg_ready`` is high and ``accept``, and with it the gate's enable, has fallen. ``lane_peak`` would take the new value there. The gate's latch closed with the enable high at the edge that ends cycle 5, so that edge passes whole and the next is blocked. Writes of 0x1234 and 0x00AB two cycles apart each land. ``INTERVAL`` written in cycle 5 of the ``top_regs`` bench is 0x4321 from cycle 6, where ``start`` has fallen. SRAM wrapper: a read of word 101 in cycle 542 and a write of word 101 in 544, the cycle in which ``reading_q`` is high and the output register loads. ``read_data`` takes the old word in 545, and a read of word 101 presented in 545 returns the written word from 548. A write in the cycle after a read (word 100, cycles 536 to 541) ends the same way. The three wrappers agree in every cycle after the first read, because the kit's model changes ``A_DOUT`` only at a read and ``A_REN`` is the inverse of ``write_q``, so that a write never reaches the output.
+     - none
+     - None needed.
+     - ``make review-gates``, the directed cases at the start of each bench, traced, and random traffic. Over seeds 1 to 5 the ``lane_regs`` bench compares 440,894 cycles and the ``top_regs`` bench 899,288.
+     - Closed. Passes at seeds 1 to 5 in run gates-review.
+   * - C12
+     - Worked case, a configuration write in the first cycle after a reset. Lane ``cfg_*`` port: with ``cfg_ready`` and ``map_pending`` cleared by the reset, ``accept`` is high in the first cycle, so a write of ``LOCK_THRESHOLD`` there opens its gate for the edge that ends the cycle (cycle 5, value 0x155 from 6, C11). ``CTRL`` has three flops and is not gated. ``MAP_ADDR``, whose gate also opens on ``map_pending[2]``, is 0x157 from cycle 22 after a write in cycle 21. Top APB: on the APB side a first access waits for ``settle`` (C9). On the core side ``core_req`` in the first cycle after ``rst_n`` rises (cycle 4 of the ``top_regs`` bench) opens the gate of ``address``, ``write_data`` and ``write`` for the edge that ends 4. ``start`` and ``core_rsp`` are 1 in 5, and ``INTERVAL`` is 0x4321 from 6. In the chip ``core_req`` cannot come this early, because ``fresh`` waits until the request synchronizer has been seen low, but the unit was driven so.
+     - none
+     - None needed.
+     - ``make review-gates``. Over seeds 1 to 5 the ``lane_regs`` bench makes 2,222 writes in the first cycle after a reset, the ``top_regs`` bench 367 accesses and the ``top_apb`` bench 2,983 accesses whose setup phase is the cycle in which ``presetn`` rises.
+     - Closed. Passes at seeds 1 to 5 in run gates-review.
+   * - C13
+     - Worked case, scan shift with ``test_mode`` through gated banks. Every gate must pass the clock with ``test_mode`` at 1. ``tests/review/clock_gates.py`` traces the pins of every ``sg13g2_slgcp_1`` of a flat netlist through buffers and assignments. ``SCE`` must come from the ``test_mode`` port, ``CLK`` from a clock port through other gates only, and ``GCLK`` may reach clock pins only. All 50 gates of the lane's synthesized netlist (44 inserted and 6 from the RTL) and all 36 of the top's have ``SCE`` on ``test_mode``, every inserted gate clocks 4 to 138 flops, and the synthesis reports list exactly the gates of the netlists. At the top the gate pass converted 1,390 flops, 39 more than the netlist holds behind gates, because bits 6:0 and 191:160 of ``u_report.rec_beats``, which the top never reads, are removed after mapping. The scan stage places an ``sg13g2_dllrq_1`` where a chain passes from one clock branch to another, with ``GATE_N`` on the branch it leaves, and every inserted gate makes a branch of its own. In the lane's scan stage of the change each of the 50 branch changes has its latch, with ``D`` on the last flop's ``Q``, ``GATE_N`` on that flop's branch and ``Q`` on the next flop's ``SCD``. No latch sits between two flops of one branch, and every gate between a branch and ``clk`` is opened by ``test_mode``, so the rule still holds. The lane's chains are 862, 889, 875 and 875 flops long over 51 branches, with 50 lockup latches where release 1.2 had six. Note that with ``SCE`` on ``test_mode`` rather than ``scan_en`` the gates are also open in capture, so a capture cycle does not exercise the enables of the 80 inserted gates. The project runs no ATPG, so this is only noted.
+     - none
+     - None needed.
+     - ``make review-gate-pins`` on the lane's synthesis and scan stages of the change, and ``tests/review/clock_gates.py`` on the top's synthesized netlist with its gate list. ``make review-gate-pins-case`` runs the script on ``tests/cases/clock_gates_open_test.v`` and its listing, a gated bank whose ``SCE`` is tied low and whose chain enters the bank without a lockup latch. The shift simulations (``make scan-shift-lane``, ``make scan-shift-top``) were not run, and the top's scan stage was not built.
+     - Closed for the lane and for the top's synthesized netlist. ``make review-gate-pins-case`` fails on both of its findings. The top's lockup latches and the shift simulation of both levels stay open until the scan stages of the change have run.
+   * - C14
+     - Three texts still describe the clock gates of release 1.2. The specification (section "Clock gating and scan") says that the gates are ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, while synthesis now inserts the cell directly. The scan chains document (sections "Chains" and "Stitching") gives the lane's six gated branches, six lockup latches and chains of 874 and 875 flops, and says that the top needs no lockup latch because it has no clock gates. The top now has 36 gates, 3 of them on ``pclk``. The comment above ``dont_use`` in ``flow/synth.tcl`` says that clock gates come only from the RTL.
+     - minor (document)
+     - The sentences and the chain figures should be taken again from the scan stages of the change.
+     - Read of the specification, the scan chains document and ``flow/synth.tcl``.
+     - Open.

@@ -48,12 +48,15 @@ if {$memory_clock_on_leaf} {
   }
 }
 
+# The leaf's name must end in exactly its own root's name. A pattern that
+# also took clkbuf_leaf_N_u_est.gated_clk_regs for the root clk moved four
+# free-running registers behind the estimator's gate (run dev-1.3a).
 proc leaf_beside {iterm root} {
   set box [$iterm getBBox]
   set best ""
   set distance 1e12
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match "clkbuf_leaf_*_${root}_regs" [$inst getName]]} continue
+    if {![regexp "^clkbuf_leaf_\\d+_[string map {. \\.} $root](_regs)?\$" [$inst getName]]} continue
     set leaf [[$inst findITerm X] getNet]
     if {[llength [$leaf getITerms]] > 8} continue
     lassign [$inst getLocation] x y

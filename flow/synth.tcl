@@ -48,6 +48,22 @@ splitnets
 yosys rename -wire {t:*DFF*}
 opt_clean
 
+# clock gates
+# Every set of flops in a gated unit that shares a clock and an enable gets
+# a gate of its own, and test_mode opens it once the netlist is flat.
+# Synchronous resets become logic first, since the pass would otherwise
+# gate a reset along with the enable.
+if {[llength $gated_units]} {
+  set gated_modules [lmap unit $gated_units { string cat $unit {$*} }]
+  set flop_types {$_DFF_P_ $_DFFE_PP_ $_DFF_PN0_ $_DFFE_PN0P_ $_DFF_PN1_ $_DFFE_PN1P_}
+  dfflegalize {*}[concat {*}[lmap type $flop_types {list -cell $type x}]] {*}$gated_modules
+  clockgate -pos sg13g2_slgcp_1 GATE:CLK:GCLK -tie_lo SCE -min_net_size $clock_gate_min {*}$gated_modules
+  foreach module $gated_modules {
+    yosys rename -enumerate -pattern gated_clock_% $module/t:sg13g2_slgcp_1 {%co:+[GCLK]} w:* %i
+    yosys rename -enumerate -pattern clock_gate_% $module/t:sg13g2_slgcp_1
+  }
+}
+
 # mapping at the slow corner
 dfflibmap -liberty $cells {*}$dont_use_args
 opt
@@ -77,6 +93,14 @@ foreach module $black_boxes {
 }
 flatten
 opt_clean -purge
+tee -q -o $build/reports/clock_gates.txt select -list t:sg13g2_slgcp_1
+set handle [open $build/reports/clock_gates.txt]
+foreach line [split [read $handle] "\n"] {
+  if {[regexp {^\S+/(\S+\.clock_gate_\d+)$} $line -> gate]} {
+    connect -port $gate SCE test_mode
+  }
+}
+close $handle
 tee -o $build/reports/synth_check.txt check -assert
 tee -q -o $build/reports/synth_stat.txt stat -liberty $cells
 write_verilog -noattr -noexpr -nohex -nodec $build/1_synth.v

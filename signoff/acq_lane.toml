@@ -80,3 +80,9 @@ reason = "lane registers are at most 16 bits wide, and context response bits 30:
 [[goal]]
 figure = "period_ns"
 max = 8.0
+
+# Release 1.3 is the same grade at a fifth less power on the same
+# workloads
+[[goal]]
+figure = "power_mw"
+max = 20.6

@@ -92,3 +92,9 @@ reason = "held in clk registers while the acknowledge is high; captured in pclk 
 [[goal]]
 figure = "period_ns"
 max = 8.0
+
+# Release 1.3 is the same grade at a fifth less power on the same
+# workloads, with each lane counted at its own sign-off figure
+[[goal]]
+figure = "power_mw"
+max = 99.2

@@ -7,6 +7,9 @@ set threads 4
 set units {lane_ingress lane_ctx lane_refgen lane_rotator lane_corr lane_peak lane_est lane_report lane_regs}
 set black_boxes {}
 set black_box_parameters {}
+# Flops that share an enable in these units get a clock gate, from four flops up
+set gated_units {lane_ingress lane_ctx lane_rotator lane_corr lane_datapath lane_refgen lane_peak lane_est lane_fwht lane_report lane_regs sram_512x32}
+set clock_gate_min 4
 
 # floorplan
 # Frozen outline of release 1.0, sized at a start utilization of 54%. The

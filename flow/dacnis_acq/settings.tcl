@@ -9,6 +9,9 @@ set black_boxes {acq_lane}
 # read_slang writes the lane's default DATAPATHS onto its instances; the
 # netlist drops it so that they match the lane's views
 set black_box_parameters {DATAPATHS}
+# Flops that share an enable in these units get a clock gate, from four flops up
+set gated_units {top_ingress top_sched top_stats top_log top_apb top_regs top_rpt sram_512x64}
+set clock_gate_min 4
 # The scheduler's due-time adder and the statistics update cross the hub
 # and the clock tree's skew between the register file and the hub; with
 # Brent-Kung carries the 24-bit due-time add took 8 ns (5_cts, -0.810 ns).
