@@ -217,7 +217,7 @@ A row is closed when a recorded run shows the fix at work, and open otherwise, w
 Release 1.3
 -----------
 
-Row C15 was found by the netlist comparison of the first layout of release 1.3. Rows C8 to C14 come from a review of the clock gates of release 1.3, read against the specification alone. Synthesis now gates every set of four or more flops in the listed units that share a clock and an enable with an ``sg13g2_slgcp_1``, which gives 44 gates over 1,137 flops in the lane and 36 gates over 1,351 flops at the top. The SRAM wrappers load their pin registers only with a request and their output register only in the cycle after a read. The benches of ``make review-gates`` (``scripts/review_gates.mk``) synthesize a unit with the gate block of ``flow/synth.tcl`` itself, delay every register output of that netlist by 50 ps as the scan shift simulation does, and compare it with its RTL in Icarus, with the kit's cell and SRAM models. They ran at seeds 1 to 5 in run gates-review, on the working tree of c860378 with the change. The netlist figures come from the lane's synthesis and scan stages of the change and from the top's synthesis. The top had not been placed, so its scan stage was not looked at.
+Row C15 was found by the netlist comparison of the first layout of release 1.3. Rows C8 to C14 come from a review of the clock gates of release 1.3, read against the specification alone. Synthesis now gates every set of four or more flops in the listed units that share a clock and an enable with an ``sg13g2_slgcp_1``, which gives 44 gates over 1,137 flops in the lane and 36 gates over 1,351 flops at the top. The rows also worked a change of the SRAM wrappers, whose pin registers loaded only with a request and whose output register only in the cycle after a read. That change was withdrawn (row C16), and the wrappers are again those of release 1.2, so the SRAM parts of rows C9 to C11 and their SRAM bench no longer apply. The benches of ``make review-gates`` (``scripts/review_gates.mk``) synthesize a unit with the gate block of ``flow/synth.tcl`` itself, delay every register output of that netlist by 50 ps as the scan shift simulation does, and compare it with its RTL in Icarus, with the kit's cell and SRAM models. They ran at seeds 1 to 5 in run gates-review, on the working tree of c860378 with the change. The netlist figures come from the lane's synthesis and scan stages of the change and from the top's synthesis. The top had not been placed, so its scan stage was not looked at.
 
 .. list-table::
    :header-rows: 1
@@ -245,8 +245,8 @@ Row C15 was found by the netlist comparison of the first layout of release 1.3. 
      - Worked case, the first load after a reset of each domain. Core domain, SRAM wrapper: a read of word 5 is presented in the first cycle after ``rst_n`` rises (cycle 519 of the SRAM bench). ``enable_q`` is 1 in 520, ``reading_q`` in 521, the output register's gate passes the edge that ends 521, and ``read_data`` holds word 5 from 522, which is t+3. The pin registers' gate opens on ``request`` itself, so the first request is loaded at the end of its own cycle. ``enable_q`` has the wrapper's only reset, and ``reading_q``, which has none, is 0 from the second edge of a reset, so a reset shorter than two cycles at power-up may let the output register load once before the first read, when its content has no meaning. APB domain: an access whose setup phase is the cycle in which ``presetn`` rises (pclk cycle 5 of the ``top_apb`` bench) is pending in 6 and launched in 8, when ``settle`` reaches 0. ``launch`` opens the gate of ``held_addr``, ``held_wdata`` and ``held_write`` for the edge that ends 8, the request rises in 9, and ``apb_pready`` is 1 in 15. ``apb_prdata``, which has an asynchronous reset behind its own gate (``finish`` or ``refuse``), is first loaded by that completion. In ``lane_est`` the inserted gates sit behind ``u_cg``, which is closed in IDLE after a reset. At ``start`` ``u_cg`` passes one edge and so does the gate of the scrambler's set, whose enable is IDLE, PILOT_SETUP or a symbol arrival, so the scrambler loads 0x1136 at the same edge as in the RTL.
      - none
      - None needed.
-     - ``make review-gates``. The SRAM bench runs release 1.2's wrappers, those of release 1.3 and their gated netlists side by side against the port timing of the specification, and reads every word of the three macros back at the end. Over seeds 1 to 5 it compares 585,718 reads in 700,988 cycles of each width. The benches of ``lane_regs``, ``top_apb`` and ``top_regs`` compare every output of the RTL and the gated netlist in every cycle of its domain. ``make review-gates-case`` moves the output register's gate to ``enable_q`` (``tests/cases/sram_gate_early_enable.sed``), a gate that opens a cycle before the data. ``lane_est`` was only read.
-     - Closed. ``make review-gates`` passes at seeds 1 to 5 in run gates-review, and ``make review-gates-case`` fails at the first read after the first reset (cycle 522, the gated netlist unknown against word 5) and later with the previous read's word.
+     - ``make review-gates``. The SRAM bench runs release 1.2's wrappers, those of release 1.3 and their gated netlists side by side against the port timing of the specification, and reads every word of the three macros back at the end. Over seeds 1 to 5 it compares 585,718 reads in 700,988 cycles of each width. The benches of ``lane_regs``, ``top_apb`` and ``top_regs`` compare every output of the RTL and the gated netlist in every cycle of its domain. ``make review-gates-case`` now ties the enable of the gate of ``lane_regs``'s refused-request counter low (``tests/cases/gate_enable_dropped.sed``), and the bench reports the outputs differing. ``lane_est`` was only read.
+     - Closed. ``make review-gates`` passes at seeds 1 to 5 in run gates-review, and ``make review-gates-case`` fails (6,348 differing cycles at seed 1).
    * - C10
      - Worked case, a reset in mid-traffic with a gate closed. SRAM wrapper: a read of word 9 in cycle 524 with ``rst_n`` low from 525. ``enable_q`` is 1 in 525 and the macro reads at the edge that ends it. ``reading_q`` is 1 in 526 while the reset is on, the output register loads, and ``read_data`` holds word 9 from 527. From 526 on ``enable_q`` stays 0 and the pin registers' gate stays closed, so the access in progress is performed and no later access follows, as the specification requires. The flops with an asynchronous reset behind a closed gate (the counters and ``map_address`` of ``lane_regs``, ``apb_prdata`` of ``top_apb``, ``interval``, ``mem_addr`` and ``mem_rdata`` of ``top_regs``) are cleared by the reset itself and need no clock edge. The flops without a reset behind a gate (the wrappers' pin registers, ``held_*`` of ``top_apb`` and the capture registers of ``top_regs``) keep their value through the reset, as their enable flops did. ``top_apb`` relies on this, since a request that crossed before an APB reset is performed from ``held_*``.
      - none
@@ -277,3 +277,9 @@ Row C15 was found by the netlist comparison of the first layout of release 1.3. 
      - The sentences and the chain figures should be taken again from the scan stages of the change.
      - Read of the specification, the scan chains document and ``flow/synth.tcl``.
      - Open.
+   * - C16
+     - With the SRAM wrappers' pin registers loading only with a request, sign-off's register comparison of RTL and netlist fails: 69 to 73 registers' next states differ (``u_corr.start_byte``, ``u_rotator.cosine_2``, ``sine_2``, ``phase``, ``step``, ``u_est.acc``), while the gate-level simulation, ``make netlist-compare`` and the wrapper benches agree with the RTL on every cycle. The comparison run on the synthesized netlist alone shows it: the change without any inserted gate fails, the inserted gates with release 1.2's wrappers pass, and an enable on the input registers alone, with the output register loading on every edge, fails (run dev-1.3f and its probes). The cause inside the comparison was not traced.
+     - serious (sign-off)
+     - Withdrawn. The wrappers are those of release 1.2, which gives up about 2 mW of the lane's saving (run record: Power recovery at the 125 MHz grade).
+     - Sign-off's ``rtl`` check on the lane's synthesized netlist, with each variant.
+     - Open. It closes when the comparison's finding is explained and the change either passes it or is shown to lie outside what the comparison can decide.

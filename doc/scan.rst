@@ -15,7 +15,7 @@ Chains
      - Flops per chain
    * - ``acq_lane``
      - ``scan_in[3:0]`` to ``scan_out[3:0]``
-     - ``clk`` and its six gated branches
+     - ``clk`` and its 50 gated branches
      - 874 and 875
    * - ``dacnis_acq``
      - ``scan_in[15:0]`` to ``scan_out[15:0]``, lane l on bits 4l+3 to 4l
@@ -39,7 +39,7 @@ We first group the flops of a clock by their clock branch, which is the net at t
 
 A flop whose output feeds nothing but the D pin of another flop on its branch is always followed by that flop. This keeps the first stage of every synchronizer (the three in ``u_apb``, ``u_core_reset`` and ``u_apb_reset``) in front of its second stage, so that no chain leaves a first stage elsewhere or ends on one. The lane has 1,015 such pairs and the top 133.
 
-Where a chain passes from one branch to another, an ``sg13g2_dllrq_1`` lockup latch is placed beside the last flop of the old branch, with ``GATE_N`` on that branch and ``RESET_B`` on its own ``sg13g2_tiehi``. The lane has six. The top needs none, because ``pclk`` has a chain of its own and the top has no clock gates.
+Where a chain passes from one branch to another, an ``sg13g2_dllrq_1`` lockup latch is placed beside the last flop of the old branch, with ``GATE_N`` on that branch and ``RESET_B`` on its own ``sg13g2_tiehi``. Since synthesis gates every bank of four or more flops with one enable, the lane has 44 (run dev-1.3h). The top's chains on ``clk`` pass its own gated branches in the same way, and ``pclk`` has a chain of its own.
 
 A hop longer than 150 um starts with an ``sg13g2_buf_1``, so that the flop's functional loads don't see the scan wire, and every scan port gets a buffer beside its pin. The stage then repairs the added loads, sizes cells to win back setup, and legalizes. It fails if any ``SCD`` pin is still open or if ``check_setup`` reports anything.
 

@@ -48,15 +48,17 @@ if {$memory_clock_on_leaf} {
   }
 }
 
-# The leaf's name must end in exactly its own root's name. A pattern that
-# also took clkbuf_leaf_N_u_est.gated_clk_regs for the root clk moved four
-# free-running registers behind the estimator's gate (run dev-1.3a).
+# The leaf's name must end in exactly its own root's register tree. A
+# pattern that also took clkbuf_leaf_N_u_est.gated_clk_regs for the root clk
+# moved four free-running registers behind the estimator's gate (run
+# dev-1.3a), and a leaf of the macro tree put one 0.59 ns ahead of the
+# others at the pins (run dev-1.3f).
 proc leaf_beside {iterm root} {
   set box [$iterm getBBox]
   set best ""
   set distance 1e12
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![regexp "^clkbuf_leaf_\\d+_[string map {. \\.} $root](_regs)?\$" [$inst getName]]} continue
+    if {![regexp "^clkbuf_leaf_\\d+_[string map {. \\.} $root]_regs\$" [$inst getName]]} continue
     set leaf [[$inst findITerm X] getNet]
     if {[llength [$leaf getITerms]] > 8} continue
     lassign [$inst getLocation] x y
@@ -77,7 +79,21 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance \
-  -apply_ndr none
+  -apply_ndr none -dont_use_dummy_load
+
+# The latency balancer pads the early branches with chains of root buffers,
+# which take every edge ahead of the gates (83 of them, 1.80 mW of the lane
+# in run dev-1.3f). Each but the last drives only the next, so those are
+# sized down to a small buffer of about the same delay.
+set smaller 0
+foreach inst [$block getInsts] {
+  if {![string match delaybuf_* [$inst getName]]} continue
+  set loads [lmap iterm [[[$inst getFirstOutput] getNet] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  if {[llength $loads] != 1 || ![string match delaybuf_* [[[lindex $loads 0] getInst] getName]]} continue
+  $inst swapMaster [[ord::get_db] findMaster $cts_delay_buffer]
+  incr smaller
+}
+puts "delay buffers sized down: $smaller"
 foreach {iterm root} $memory_clocks {
   set leaf [leaf_beside $iterm $root]
   $iterm connect $leaf
@@ -94,7 +110,12 @@ foreach inst [$block getInsts] {
     if {[[$iterm getMTerm] getName] ne "CLK" || [$iterm getNet] eq "NULL"} continue
     set driver [[$iterm getNet] getFirstOutput]
     if {$driver eq "NULL" || ![regexp {^clkbuf_\d+_\d+_\d+_(.+)_regs$} [[$driver getInst] getName] -> root]} continue
-    set leaf [leaf_beside $iterm $root]
+    # Every leaf of a small tree can be full (the top's pclk in run
+    # dev-1.3h); the register then stays on its branch.
+    if {[catch {leaf_beside $iterm $root} leaf]} {
+      puts "[$inst getName] clock stays on a branch: $leaf"
+      continue
+    }
     $iterm disconnect
     $iterm connect $leaf
     puts "[$inst getName] clock moved from a branch onto [$leaf getName]"

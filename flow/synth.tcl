@@ -12,7 +12,8 @@ set memories [lmap name {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2
   string cat $kit/sg13g2_sram/lib/ $name _slow_1p08V_125C.lib
 }]
 
-# Cells that mapping must leave alone. Clock gates come only from the RTL,
+# Cells that mapping must leave alone. Clock gates come from the RTL and the
+# gate pass below,
 # scan flops only from scan replacement, delay cells only from hold repair.
 set dont_use {
   sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
@@ -62,6 +63,7 @@ if {[llength $gated_units]} {
     yosys rename -enumerate -pattern gated_clock_% $module/t:sg13g2_slgcp_1 {%co:+[GCLK]} w:* %i
     yosys rename -enumerate -pattern clock_gate_% $module/t:sg13g2_slgcp_1
   }
+  yosys rename -wire {t:*DFF*}
 }
 
 # mapping at the slow corner

@@ -1,0 +1,74 @@
+Power recovery at the 125 MHz grade
+===================================
+
+Release 1.2 signs off at 25.76 mW for the lane and 123.99 mW for the top, and the breakdown of run power-breakdown-1.2 (run record: Where the power goes at the 125 MHz grade) puts 72% of the lane into its clock tree and registers, with 663 registers that take every edge and hardly ever change. Release 1.3 aims at 20.6 mW for the lane and 99.2 mW for the top on the same workloads, with the function, the cycle counts, the outlines and every limit unchanged. This record covers the runs of the first session on it, dev-1.3a to dev-1.3h, all at 8.000 ns. Runs a and f to h were built with ``make lane-gds`` from the working tree of the commits named below, runs b to e from copies of it with the one change that each tried. Power figures are sign-off's (typical corner, ``func``, activity of the lane bench's ``test=acquire``).
+
+Clock gates from synthesis
+--------------------------
+
+Synthesis now runs Yosys's ``clockgate`` on the listed units ahead of flop mapping. Every set of at least four flops that share a clock and an enable gets an ``sg13g2_slgcp_1``, whose ``SCE`` is tied to ``test_mode`` once the netlist is flat, and the flops lose their enable mux. Synchronous resets are turned into logic first (``dfflegalize``), since the pass removes the enable of a flop whose reset has priority over it and would leave the reset waiting for the enable. The lane gets 44 gates over 1,137 flops besides the six of the RTL, and its cell area at synthesis falls from 345,970 to 336,214 um2, because the enable muxes go. The RTL is that of release 1.2.
+
+.. code-block:: text
+
+   unit        release 1.2        dev-1.3f
+               free   gated       free   gated
+   u_peak       204       0         83     121
+   u_regs       192       0         39     153
+   u_report      37       0          4      33
+   u_rotator    153       0        121      32
+   u_corr       136     534         85     585
+   u_ctx         33       0         17      16
+
+What stays on the free clock loads every cycle (the rotator's pipeline, ``u_ingress.time_base``, ``u_regs.cfg_rdata``) or has an enable of its own a bit (``u_scheduler.due_valid`` at the top), so no gate of this kind helps it.
+
+The tree stage moved free registers behind a gate
+-------------------------------------------------
+
+Run dev-1.3a routed clean (+0.093 ns at slow), but sign-off's gate-level simulation of the final netlist failed every lane test ("no report 82512 cycles after the grant"), while that of the synthesized netlist passed. ``make netlist-compare`` found the first difference at clock cycle 79,340 of ``acquire`` on the netlist of the clock tree stage and none on that of the scan stage. A comparison of every register's clock root between the two netlists gave four free registers of ``u_corr`` that the tree stage had hung behind ``u_est.u_cg``. The stage moves a register that the tree builder left on a branch net onto the nearest leaf of its root, and it found the leaves by the pattern ``clkbuf_leaf_*_clk_regs``, which also matches ``clkbuf_leaf_12_u_est.gated_clk_regs``. With six gates in release 1.2 the nearest leaf had always been one of ``clk``'s own. The leaf's name must now end in exactly its root's register tree (design review row C15), and the netlist comparison of dev-1.3f passes.
+
+Trials on the clock tree
+------------------------
+
+The gated branches are balanced by the tree builder's latency balancer, which pads the earlier branches with chains of the root buffer on the free clock. Run dev-1.3f has 83 such ``delaybuf`` cells (``sg13g2_buf_16``) taking 1.80 mW, the leaves 2.55 mW and the rest of the tree 2.44 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Result
+   * - dev-1.3b
+     - SRAM clock pins on the register leaves, as at the top
+     - global route crashed in ``remove_buffers`` while removing rebuffer chains (signal 11)
+   * - dev-1.3c
+     - as b, buffers every 200 um instead of 100
+     - 894 clock buffers against 963, mean register arrival 2.46 ns against 2.46 ns, global route -0.018 ns, not routed
+   * - dev-1.3d
+     - as b, ``sg13g2_buf_8`` as root buffer, no dummy loads
+     - clock buffer area 21,842 against 31,184 um2, global route +0.016 ns, then the ECO stage crashed in ``repair_timing`` (signal 11) at -1.078 ns
+   * - dev-1.3e
+     - as d, ``-no_insertion_delay``
+     - no delay buffers, but register arrivals from 0.55 to 3.08 ns after the tree, and global route crashed as in b
+   * - dev-1.3f
+     - dev-1.3a with the leaf fix
+     - routed +0.078 ns, lane 21.44 mW, but clock port skew 0.594 ns (at most 0.5): the leaf fix also let ``u_regs.cfg_rdata[6]`` onto a leaf of the macro tree
+   * - dev-1.3g
+     - as h with the SRAM wrapper change below
+     - stopped in detailed routing when that change was withdrawn
+   * - dev-1.3h
+     - leaves of the register tree only, the balancer's chains sized down to ``sg13g2_buf_2`` except for their last cell, no dummy loads
+     - see below
+
+A chain's cells each drive only the next one, so ``sg13g2_buf_2`` gives about the same delay as ``sg13g2_buf_16`` at a fraction of its input capacitance and internal power. The last cell of a chain keeps its size, since it drives the branch.
+
+The SRAM wrappers were withdrawn
+--------------------------------
+
+Run dev-1.3f also held the SRAM wrappers' pin registers still between accesses (loaded only with a request, and the output register only after a read), which took their 321 flops in the lane from 2.00 to 0.70 mW. Every simulation agreed with release 1.2 (``make netlist-compare``, sign-off's gate-level runs, side-by-side wrapper benches and a bounded proof of the 32-bit wrapper), but sign-off's register comparison of RTL and netlist failed on 71 registers downstream (``u_corr.start_byte``, ``u_rotator.phase``, ``u_est.acc``). Probes of that check on the synthesized netlist alone showed it fails with the wrapper change and no inserted gate at all, and passes with the inserted gates and release 1.2's wrappers. The change was taken out again, and the cause inside the comparison is open (design review row C16).
+
+Not checked
+-----------
+
+* The top level was not built with its gates in this session beyond a global route with the views of dev-1.3a's lane, which was stopped.
+* No proof of the inserted gates other than sign-off's own comparison and equivalence checks. ``make netlist-compare`` and the gated unit benches are simulations.
+* The crashes of dev-1.3b, d and e were not reduced to a test case.

@@ -1,0 +1,1 @@
+s/\.GATE(refused)/.GATE(1'b0)/
