@@ -56,8 +56,8 @@ The gated branches are balanced by the tree builder's latency balancer, which pa
      - as h with the SRAM wrapper change below
      - stopped in detailed routing when that change was withdrawn
    * - dev-1.3h
-     - leaves of the register tree only, the balancer's chains sized down to ``sg13g2_buf_2`` except for their last cell, no dummy loads
-     - see below
+     - leaves of the register tree only, the balancer's chains sized down to ``sg13g2_buf_2`` except for their last cell, no dummy loads, release 1.2's SRAM wrappers
+     - routed +0.039 ns at slow (flow), sign-off +0.180 ns setup and +0.124 ns hold, 22.35 mW, every check passed but the power goal
 
 A chain's cells each drive only the next one, so ``sg13g2_buf_2`` gives about the same delay as ``sg13g2_buf_16`` at a fraction of its input capacitance and internal power. The last cell of a chain keeps its size, since it drives the branch.
 
@@ -66,9 +66,48 @@ The SRAM wrappers were withdrawn
 
 Run dev-1.3f also held the SRAM wrappers' pin registers still between accesses (loaded only with a request, and the output register only after a read), which took their 321 flops in the lane from 2.00 to 0.70 mW. Every simulation agreed with release 1.2 (``make netlist-compare``, sign-off's gate-level runs, side-by-side wrapper benches and a bounded proof of the 32-bit wrapper), but sign-off's register comparison of RTL and netlist failed on 71 registers downstream (``u_corr.start_byte``, ``u_rotator.phase``, ``u_est.acc``). Probes of that check on the synthesized netlist alone showed it fails with the wrapper change and no inserted gate at all, and passes with the inserted gates and release 1.2's wrappers. The change was taken out again, and the cause inside the comparison is open (design review row C16).
 
+Result of the lane
+------------------
+
+Run dev-1.3h is the lane of commit ``13fc039``. It reached 69% utilization after the clock tree and at global route (62.09% at the floorplan, 65% after placement), global route at -0.063 ns, and the ECO stage closed the last setup miss in its second round. Its sign-off run passed 28 checks and failed only the goal ``power_mw`` (22.35 mW, at most 20.6), which stands in ``signoff/pending``. The mutant bars hold (29 of 30 and 19 of 20 caught), since the RTL is release 1.2's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane power (mW)
+     - release 1.2 (dev-1.2)
+     - dev-1.3f
+     - dev-1.3h
+   * - total
+     - 25.76
+     - 21.44
+     - 22.35
+   * - clock tree
+     - 7.42
+     - 7.16
+     - 5.96
+   * - of it, the balancer's chains
+     - 0.85
+     - 1.80
+     - 0.61
+   * - registers
+     - 11.02
+     - 7.68
+     - 8.98
+   * - logic
+     - 4.00
+     - 3.75
+     - 4.09
+   * - SRAMs
+     - 3.32
+     - 2.85
+     - 3.32
+
+The gates save about 2.2 mW of register and tree power with release 1.2's wrappers, the smaller chains and the missing dummy loads 1.5 mW more. Run dev-1.3f, with the withdrawn wrappers, shows what they were worth (the registers at 7.68 against 8.98 mW). The 1.75 mW still missing is about what the wrapper change would give, and the registers that load on every edge outside the wrappers (the rotator's pipeline, ``u_ingress.time_base`` and ``u_regs.cfg_rdata``) take 1.8 mW more.
+
 Not checked
 -----------
 
-* The top level was not built with its gates in this session beyond a global route with the views of dev-1.3a's lane, which was stopped.
+* The top was built with its gates up to global route with the views of dev-1.3h's lane when this record was written, and has no sign-off run with them yet.
 * No proof of the inserted gates other than sign-off's own comparison and equivalence checks. ``make netlist-compare`` and the gated unit benches are simulations.
 * The crashes of dev-1.3b, d and e were not reduced to a test case.

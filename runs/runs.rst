@@ -330,5 +330,35 @@ One row a run that decided something. Setup and hold are the worst slack at the 
      - 0
      - same as dev-1.2
      - Release 1.2 sign-off
+   * - dev-1.3a
+     - before 44c20fc
+     - ``acq_lane``
+     - GDS; sign-off's gate-level runs fail every test (four registers behind the estimator's gate)
+     - +0.001 / 0 at global route; +0.093 / 0 (flow)
+     - +0.372 / +0.120 (flow)
+     - 0
+     - 0
+     - 70%
+     - Power recovery at the 125 MHz grade
+   * - dev-1.3f
+     - 44c20fc
+     - ``acq_lane``
+     - GDS and sign-off run (fails rtl, clocks, goals: 21.44 mW)
+     - -0.026 / -0.026 at global route; +0.078 / 0 (flow); +0.187 sign-off
+     - +0.367 / +0.121 (flow); +0.123 sign-off
+     - 0
+     - 0
+     - 70%
+     - Power recovery at the 125 MHz grade
+   * - dev-1.3h
+     - 13fc039
+     - ``acq_lane``
+     - GDS and sign-off run (every check but the power goal, 22.35 mW)
+     - -0.063 / -0.119 at global route; +0.039 / 0 (flow); +0.180 sign-off
+     - +0.239 / +0.120 (flow); +0.124 sign-off
+     - 0
+     - 0
+     - 457,982, 69% (62.09% at the start)
+     - Power recovery at the 125 MHz grade
 
 n.r. means not recorded. The hold misses before the clock tree are all SRAM inputs fed straight from the wrapper's pin registers, as the specification expects (about 0.65 ns of delay a pin is still to be added).

@@ -2,9 +2,25 @@
 
 Dacnis-ACQ is the DVB-S2X very-low-SNR header acquisition and carrier logger of a satellite monitoring receiver, in IHP SG13G2. It is specified at 115 MHz, and release 1.2 is its 125 MHz grade. Four copies of one hardened lane partition (`acq_lane`) capture 1,024-symbol windows from the channelizer, sweep 64 timing offsets by 8 frequency hypotheses against the VL-SNR header, and measure every locked carrier (MODCOD, frequency, phase, MER). The top level (`dacnis_acq`) schedules 128 carrier contexts, keeps statistics, drains an event log over AXI4-Stream and is configured over APB. The outline is an L beside the channelizer's notch.
 
-![Routed top level on its L outline, four lanes and the corner with the top's SRAMs (run dev-1.2)](doc/images/dacnis_acq_routed.png)
+![Routed top level on its L outline, four lanes and the corner with the top's SRAMs (run release-1.2)](doc/images/dacnis_acq_routed.png)
 
-**Status: release 1.2, the 125 MHz grade, signed off at both levels at 8.000 ns.** Release 1.2 runs the core clock at 8.000 ns in `func` at both levels, with the function, the outlines, the pins and every limit of the specification unchanged. A layout signed off at 8.000 ns also meets the specification's 8.695 ns, which stays the locked limit. The sweep and the estimation keep their cycle counts (57,998 and 20,033), so a lane's sweep and estimation take 624 us instead of 679 us, and every carrier's revisit time falls by the same 8%. The figures below come from run dev-1.2, which built both levels from the flow, RTL and constraints of commit `928f78d` and ran `signoff run --record` at both levels and every project check (`runs/2026-12-23-release-1.2.rst`, `runs/runs.rst`, `runs/signoff.csv`). Run release-1.2 then ran `make signoff` from a clean checkout of the release commit `5787680` with an empty build folder and the locked files beside it, in 1 h 37 min: both levels gave the same final DEF files byte for byte, the same sign-off figures and the same flat timing excerpts, and the `record` check passed against `runs/signoff.csv` (section "Release runs").
+**Status: release 1.2, the 125 MHz grade, is the signed-off release, at commit `5787680`. Main carries the work on release 1.3, the same grade at lower power, which is not entered as a release (section "Release 1.3, in progress").** Release 1.2 runs the core clock at 8.000 ns in `func` at both levels, with the function, the outlines, the pins and every limit of the specification unchanged. A layout signed off at 8.000 ns also meets the specification's 8.695 ns, which stays the locked limit. The sweep and the estimation keep their cycle counts (57,998 and 20,033), so a lane's sweep and estimation take 624 us instead of 679 us, and every carrier's revisit time falls by the same 8%. The figures below come from run dev-1.2, which built both levels from the flow, RTL and constraints of commit `928f78d` and ran `signoff run --record` at both levels and every project check (`runs/2026-12-23-release-1.2.rst`, `runs/runs.rst`, `runs/signoff.csv`). Run release-1.2 then ran `make signoff` from a clean checkout of the release commit `5787680` with an empty build folder and the locked files beside it, in 1 h 37 min: both levels gave the same final DEF files byte for byte, the same sign-off figures and the same flat timing excerpts, and the `record` check passed against `runs/signoff.csv` (section "Release runs").
+
+## Release 1.3, in progress
+
+Release 1.3 is to bring the lane to at most 20.6 mW and the top to at most 99.2 mW on the sign-off workloads, with everything else unchanged (goals `power_mw` in both sign-off configurations). Main's flow inserts clock gates in synthesis at both levels (44 new gates over 1,137 lane flops, 36 over 1,390 top flops), its clock tree stage sizes the latency balancer's delay chains down and takes no dummy loads, and the RTL is release 1.2's. Run dev-1.3h built the lane from the flow of commit `13fc039` (run record: Power recovery at the 125 MHz grade):
+
+| Figure | Release 1.2 (dev-1.2) | dev-1.3h | Source |
+|---|---|---|---|
+| Lane verdict | SIGNOFF PASS | SIGNOFF OPEN: every check passes but the `power_mw` goal, which stands in `signoff/pending` | lane sign-off run |
+| Lane power | 25.76 mW | 22.35 mW (goal at most 20.6) | lane sign-off run |
+| Lane registers / clock tree | 10.91 / 7.42 mW | 8.95 / 5.98 mW | power table of the sign-off run |
+| Lane setup, flow (PDK Liberty) | +0.017 ns | +0.039 ns | final stage |
+| Lane hold, flow | +0.296 / +0.064 ns | +0.239 / +0.120 ns | final stage |
+| Lane utilization | 62.09%, 66%, 69%, 69.44% | 62.09% floorplan, 65% placement, 69% clock tree and global route, 69% final | stage reports |
+| Top | SIGNOFF PASS, 124.0 mW | not yet signed off with its gates; routing started in dev-1.3h | |
+
+The lane's rows of `runs/signoff.csv` are those of dev-1.3h (`signoff run --record`), and `signoff/dacnis_acq.toml` counts each lane at its 22.35 mW (`make lane-power`). The top's rows are still release 1.2's. What limits the lane is its SRAM wrappers' 321 pin registers, which load on every edge (2.0 mW with their tree). A change that held them between accesses passed every simulation but failed sign-off's register comparison of RTL and netlist, and was withdrawn (design review row C16). Until the top is signed off with its gates and the lane meets its goal, main is not signed off as a release, and release 1.2 stays the one to build.
 
 ## Releases
 
@@ -56,9 +72,10 @@ A checkout of main carries no tags, so the table gives each release's commit. Re
 
 ## Open
 
+- Release 1.3: the lane's power goal (22.35 mW against 20.6 mW), the SRAM wrappers' change (design review row C16), and the top's sign-off with its gates, all open as given above.
 - MODCOD error rate at -10 dB: 3.78e-4 against the plan's near 1e-4 (`signoff/pending`), unchanged from release 1.1 since the search's RTL is the same. The 68 known symbols bound the polarity alone at 1.13e-4, and 15 of the 22 index errors of run A are half-turn aliases of windows whose coarse frequency is about 1,250 units or more off (design review row E2).
 - In the outer bins, carriers within 40 units of the sweep's edge decode slightly worse than in release 1.0 (129 errors against 107 in 234 windows, within noise), and the MER reads 0.07 to 0.09 dB higher than release 1.0's (run record: Estimator release 1.1).
-- The flow's own timing of the final lane reads about 0.2 ns below sign-off on the same extraction (+0.017 against +0.230 ns), on deep paths inside `u_est`; the cause was not traced. The top's global-route stage took 2,683 s against 1,018 s in an earlier run of the same top RTL, mostly in electrical repair; not looked into.
+- Sign-off times with the flow platform's older copy of the cell Liberty, whose pin capacitances are single values, and reads the lane's setup 0.21 ns and its fast hold 0.03 ns better than the PDK's library does (run record: Timing gap between the flow and sign-off). The item stands in `signoff/pending` as a tool row, and the flat timing check, which reads the PDK's library, stands in. The top's global-route stage took 2,683 s against 1,018 s in an earlier run of the same top RTL, mostly in electrical repair; not looked into.
 - Mutants, none proved: at the lane the estimator's clock gate and control 98 (a sum bit that the retune walk never sets), with refgen's unreset delay, `step` in the retune walk and `load_y` from earlier draws; at the top default 27 and control 101 and 103 (103 is caught by the stamp bench, which does not count for the bars), and seed-2 4 and 15 (run records: Lane bench for release 1.1, Top verification debts). The mutant draws of this release's sign-off runs are listed in the run record.
 
 ## Release runs
