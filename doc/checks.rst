@@ -140,6 +140,23 @@ Symbol-port pin order
 
 ``scripts/pin_order.tcl`` writes the symbol-port pin order for the channelizer's team (``doc/symbol_pins.rst``) from the placed top: every ``sym`` port from the notch's inner corner outward on each edge, with its layer and offset. It fails when the outline has no inner corner, when a symbol port has no pin or lies off the notch's edges, or when a stream sits on the wrong edge. ``make pin-order`` writes the document, ``make pin-order-check`` (in CI) fails when the committed document differs from what the placed top gives, and ``make pin-order-case`` passes only when the script refuses the lane's database, which has no notch.
 
+Gated netlists against the release RTL
+--------------------------------------
+
+Synthesis inserts clock gates that the RTL does not have, so the netlist is compared with the RTL of release 1.2 on the locked benches' own stimulus. ``scripts/netlist_compare.py`` (``make netlist-compare LEVEL=...``, ``scripts/compare.mk``) wraps the renamed RTL and the renamed netlist in a module with the level's name, drives both from the bench and compares every output port on every rising edge of every clock after reset, except ``scan_out``, which the RTL ties low. It runs every test of the level's bench in Verilator, with flop models that update as flops do, and stops at the first differing cycle. The bad case ties one gate's enable low (``tests/cases/netlist_compare_acq_lane.txt``). On the lane's netlist after the clock tree stage of run dev-1.3a it found the registers that the stage had hung behind the estimator's gate (design review row C15).
+
+``make review-gates`` synthesizes ``lane_regs``, ``top_apb`` and ``top_regs`` with the gate block of ``flow/synth.tcl`` and compares each with its RTL in Icarus with the kit's cell models, and ``make review-gates-case`` ties the enable of one ``lane_regs`` gate low. ``make review-gate-pins`` checks in both levels' synthesized and scan netlists that every gate's ``SCE`` comes from ``test_mode``, that its clock comes from a clock port and that every change of branch in a chain has its lockup latch.
+
+Power by unit
+-------------
+
+``scripts/power_breakdown.py`` (``make power-breakdown LEVEL=... SIGNOFF=...``, ``scripts/power.mk``) splits a sign-off run's power table by unit into clock tree, registers, logic and SRAMs, and lists the registers that take every edge while their output changes in under 1% of cycles. It fails when its rows miss sign-off's total by more than 0.5%. ``make power-breakdown-fixture`` and ``make power-breakdown-case`` run it on a generated miniature lane and on cut-short copies of it.
+
+Routed pictures
+---------------
+
+``flow/picture.py`` draws a routed level only when its GDS fits the die of the level's final DEF, within 1 um, so that a displaced block is never pictured. ``make picture-case`` shows the refusal on a generated L-shaped die with a block in the notch.
+
 Running the checks
 ------------------
 
