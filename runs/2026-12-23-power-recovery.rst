@@ -105,9 +105,26 @@ Run dev-1.3h is the lane of commit ``13fc039``. It reached 69% utilization after
 
 The gates save about 2.2 mW of register and tree power with release 1.2's wrappers, the smaller chains and the missing dummy loads 1.5 mW more. Run dev-1.3f, with the withdrawn wrappers, shows what they were worth (the registers at 7.68 against 8.98 mW). The 1.75 mW still missing is about what the wrapper change would give, and the registers that load on every edge outside the wrappers (the rotator's pipeline, ``u_ingress.time_base`` and ``u_regs.cfg_rdata``) take 1.8 mW more.
 
+The top with its gates
+----------------------
+
+The top of dev-1.3h was built from synthesis to global route with the views of dev-1.3h's lane, and the run was stopped after 85 minutes of setup repair at global route, which had not moved from -1.229 ns (``scan_in[3]`` into ``u_lane1``). The tree stage had ended at -0.916 ns. Its paths show the cause. The balancer puts 20 delay buffers ahead of the top's register tree, and sized down to ``sg13g2_buf_2`` each takes 0.13 to 0.24 ns where ``sg13g2_buf_16`` takes about 0.10 ns, so the top's registers see their clock at 5.65 ns instead of about 4.3 ns, and every input with a budget against them loses the difference.
+
+.. code-block:: text
+
+   0.082    0.082 ^ clk (in)
+   0.240    0.321 ^ delaybuf_148_clk/X (sg13g2_buf_2)
+   ...
+   0.230    3.291 ^ delaybuf_166_clk/X (sg13g2_buf_2)
+   0.207    3.497 ^ delaybuf_167_clk/X (sg13g2_buf_16)
+   ...
+   0.166    5.651 ^ clkbuf_leaf_88_clk_regs/X (sg13g2_buf_8)
+
+Sizing the chains down therefore changes the latencies that the balancer worked out, and it must keep each chain's delay, for example with fewer cells of the smaller size or a cell of the same delay. In the lane the same shift stayed within its margins (sign-off +0.180 ns), but the top needs the fix before it is routed again.
+
 Not checked
 -----------
 
-* The top was built with its gates up to global route with the views of dev-1.3h's lane when this record was written, and has no sign-off run with them yet.
+* The top has no sign-off run with its gates (section above).
 * No proof of the inserted gates other than sign-off's own comparison and equivalence checks. ``make netlist-compare`` and the gated unit benches are simulations.
 * The crashes of dev-1.3b, d and e were not reduced to a test case.

@@ -18,7 +18,7 @@ Release 1.3 is to bring the lane to at most 20.6 mW and the top to at most 99.2 
 | Lane setup, flow (PDK Liberty) | +0.017 ns | +0.039 ns | final stage |
 | Lane hold, flow | +0.296 / +0.064 ns | +0.239 / +0.120 ns | final stage |
 | Lane utilization | 62.09%, 66%, 69%, 69.44% | 62.09% floorplan, 65% placement, 69% clock tree and global route, 69% final | stage reports |
-| Top | SIGNOFF PASS, 124.0 mW | not yet signed off with its gates; routing started in dev-1.3h | |
+| Top | SIGNOFF PASS, 124.0 mW | not signed off with its gates: its global route was stopped at -1.229 ns, because the smaller delay chains put the top's register tree 1.3 ns late (run record: Power recovery at the 125 MHz grade, section "The top with its gates") | top flow, dev-1.3h |
 
 The lane's rows of `runs/signoff.csv` are those of dev-1.3h (`signoff run --record`), and `signoff/dacnis_acq.toml` counts each lane at its 22.35 mW (`make lane-power`). The top's rows are still release 1.2's. What limits the lane is its SRAM wrappers' 321 pin registers, which load on every edge (2.0 mW with their tree). A change that held them between accesses passed every simulation but failed sign-off's register comparison of RTL and netlist, and was withdrawn (design review row C16). Until the top is signed off with its gates and the lane meets its goal, main is not signed off as a release, and release 1.2 stays the one to build.
 
@@ -72,7 +72,7 @@ A checkout of main carries no tags, so the table gives each release's commit. Re
 
 ## Open
 
-- Release 1.3: the lane's power goal (22.35 mW against 20.6 mW), the SRAM wrappers' change (design review row C16), and the top's sign-off with its gates, all open as given above.
+- Release 1.3: the lane's power goal (22.35 mW against 20.6 mW), the SRAM wrappers' change (design review row C16), the delay chains' sizing, which must keep each chain's delay, and the top's sign-off with its gates. `make signoff` on main fails until the top signs off again.
 - MODCOD error rate at -10 dB: 3.78e-4 against the plan's near 1e-4 (`signoff/pending`), unchanged from release 1.1 since the search's RTL is the same. The 68 known symbols bound the polarity alone at 1.13e-4, and 15 of the 22 index errors of run A are half-turn aliases of windows whose coarse frequency is about 1,250 units or more off (design review row E2).
 - In the outer bins, carriers within 40 units of the sweep's edge decode slightly worse than in release 1.0 (129 errors against 107 in 234 windows, within noise), and the MER reads 0.07 to 0.09 dB higher than release 1.0's (run record: Estimator release 1.1).
 - Sign-off times with the flow platform's older copy of the cell Liberty, whose pin capacitances are single values, and reads the lane's setup 0.21 ns and its fast hold 0.03 ns better than the PDK's library does (run record: Timing gap between the flow and sign-off). The item stands in `signoff/pending` as a tool row, and the flat timing check, which reads the PDK's library, stands in. The top's global-route stage took 2,683 s against 1,018 s in an earlier run of the same top RTL, mostly in electrical repair; not looked into.
