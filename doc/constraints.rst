@@ -263,7 +263,7 @@ At placement the top's own cells take about 181,000 um2, under a tenth of the co
 Scan plan
 ---------
 
-Every flop becomes a scan flop before the power grid is built, and its scan enable joins ``scan_en`` at the same time. The chains are stitched after placement, by location: four in each lane on ``scan_in[3:0]`` and ``scan_out[3:0]``, and at the top four on ``clk`` (``scan_in[19:16]``) and one on ``pclk`` (``scan_in[20]``). In run release-1.1 the lane's chains have 866 or 867 flops, the top's ``clk`` chains 457 or 458 and its ``pclk`` chain 87. No chain ends on a synchronizer's first stage. The stitching stage runs between placement and the clock tree, so the placement stage is the only one in which the scan data pins and the top's ports behind the lanes' scan outputs stay unconstrained.
+Every flop becomes a scan flop before the power grid is built, and its scan enable joins ``scan_en`` at the same time. The chains are stitched after placement, by location: four in each lane on ``scan_in[3:0]`` and ``scan_out[3:0]``, and at the top four on ``clk`` (``scan_in[19:16]``) and one on ``pclk`` (``scan_in[20]``). The chain lengths are given in Dacnis-ACQ scan chains, section "Chains". No chain ends on a synchronizer's first stage. The stitching stage runs between placement and the clock tree, so the placement stage is the only one in which the scan data pins and the top's ports behind the lanes' scan outputs stay unconstrained.
 
 Clock tree
 ----------

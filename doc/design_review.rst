@@ -38,7 +38,7 @@ A row is closed when a recorded run shows the fix at work, and open otherwise, w
      - serious at 12, 20, 24
      - ``DATAPATHS`` is 8 or 16.
      - Lane bench ``FIGURE sweep_cycles`` and ``FIGURE datapaths`` against the goal sweep_work
-     - Closed. Run closure-3 measured 57,998 cycles at 8 datapaths, a sweep_work of 463,984 against the limit of 480,000 (``runs/signoff.csv``).
+     - Closed. Run closure-3 measured 57,998 cycles at 8 datapaths from grant to report of a window without estimation, which bounds the sweep that ``SWEEP_CYCLES`` counts (first buffer read to last score write), a sweep_work of 463,984 against the limit of 480,000 (``runs/signoff.csv``).
    * - R5
      - A core reset alone restarts the time base but leaves owners and due times in ``u_ctx``, so carriers are refused for ever or wait for hours. A reset in mid-write can corrupt a context.
      - serious

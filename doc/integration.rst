@@ -51,31 +51,7 @@ The top's supply pins are its TopMetal2 straps, 5 um wide, running east to west 
 
 The static IR-drop limit of 3% of the supply is split between the levels. The lane may lose 1.2% inside its outline, fed at its own TopMetal1 straps, and the top 1.8% from its strap ends to the lane straps and its own cells. The top's analysis loads each lane with the lane's power on its sign-off workload.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Limit
-     - Measured
-     - Run and source
-   * - Lane IR drop
-     - 1.2%
-     - 0.070%
-     - run release-1.1, lane sign-off run (run record: release 1.1 sign-off)
-   * - Top IR drop
-     - 1.8%
-     - 0.317%
-     - run release-1.1, top sign-off run (run record: release 1.1 sign-off)
-   * - Lane power
-     - 
-     - 23.5 mW on the bench workload
-     - run release-1.1, lane sign-off run (``runs/signoff.csv``, ``power_mw``)
-   * - Top power, four lanes included
-     - 
-     - 109.3 mW
-     - run release-1.1, top sign-off run (``runs/signoff.csv``, ``power_mw``)
-
-``runs/signoff.csv`` holds no IR figure for either level, so both IR rows come from the sign-off runs' ``ir`` check as the run record gives them. Each is the larger of the drops on ``VDD`` and ``VSS``. Note that the top's power and IR analysis in that run still took each lane at 22.5 mW, the lane's power in run hub-route, and a power and IR run on the same build with each lane at 23.5 mW reads 113.3 mW and 0.319% of drop (run record: Release 1.1 sign-off). Every figure in the table was measured at the release 1.1 period of 8.695 ns. Since release 1.2, ``make lane-power`` writes the lane run's power into the top's sign-off configuration, and ``make signoff`` fails when the committed figure is more than 0.05 mW off the lane's run.
+The power of each level on its sign-off workload and the static IR drop of each, with the runs that measured them, are given once, for the handed-off release, in the README's section "Targets" (rows "Power on the bench workload" and "Static IR drop"). Each IR figure is the larger of the drops on ``VDD`` and ``VSS``. ``make lane-power`` writes the lane run's power into the top's sign-off configuration, and ``make signoff`` fails when the committed figure is more than 0.05 mW off the lane's run.
 
 Clocks and resets
 -----------------
@@ -153,7 +129,7 @@ APB3 runs on ``pclk`` with 0 to 9.0 ns outside the pins and 20 fF on each output
 Scan
 ----
 
-The top has 21 scan ports. Bits 0 to 15 carry the lanes' own chains through the top, and bits 16 to 20 the top's chains. Chain lengths are those of run release-1.1 (run record: release 1.1 sign-off).
+The top has 21 scan ports. Bits 0 to 15 carry the lanes' own chains through the top, and bits 16 to 20 the top's chains. The flops of each chain, the lockup latches between clock branches and the time of a full load are given once, in Dacnis-ACQ scan chains, section "Chains".
 
 .. list-table::
    :header-rows: 1
@@ -161,23 +137,19 @@ The top has 21 scan ports. Bits 0 to 15 carry the lanes' own chains through the 
    * - Scan bits
      - Chain
      - Clock
-     - Flops
    * - 4l to 4l + 3, for lane l = 0 to 3
      - chains 0 to 3 of ``u_lane{l}``, in bit order
-     - ``clk``, with six lockup latches in each lane between clock-gate branches
-     - 866 or 867 each
+     - ``clk``, with lockup latches between its gated branches
    * - 16 to 19
      - the top's ``clk`` chains
-     - ``clk``
-     - 457 or 458 each
+     - ``clk``, with lockup latches between its gated branches
    * - 20
      - the top's ``pclk`` chain
      - ``pclk``
-     - 87
 
-To shift, the tester sets ``test_mode`` and ``scan_en`` to 1, holds ``rst_n`` and ``presetn`` high, and runs both clocks at 40 ns (25 MHz). With ``test_mode`` set the reset synchronizers are bypassed, so a low reset pin would clear the chains. A bit needs as many cycles as its chain has flops to pass from ``scan_in`` to ``scan_out``, so a full load takes 867 cycles (34.68 us). In ``shift`` every data port has 0 to 10 ns outside the pin, and scan bit 20 counts from ``pclk``. In ``func`` the scan ports have 0 to 3.5 ns. The order of the elements in every chain is in the chain listing (``4_scan.chains``) that the scan stage writes for each level.
+To shift, the tester sets ``test_mode`` and ``scan_en`` to 1, holds ``rst_n`` and ``presetn`` high, and runs both clocks at 40 ns (25 MHz). With ``test_mode`` set the reset synchronizers are bypassed, so a low reset pin would clear the chains. A bit needs as many cycles as its chain has flops to pass from ``scan_in`` to ``scan_out``, so a full load takes as many cycles as the longest chain has flops. In ``shift`` every data port has 0 to 10 ns outside the pin, and scan bit 20 counts from ``pclk``. In ``func`` the scan ports have 0 to 3.5 ns. The order of the elements in every chain is in the chain listing (``4_scan.chains``) that the scan stage writes for each level.
 
-The shift simulation walks every chain through the netlist and shifts a pattern of length L + 96 through it. That is 25 chains in all, the lane's four on its own netlist and the top's 21 with the lanes inside, and all 25 shifted correctly on the routed netlists of run release-1.1 (Dacnis-ACQ project checks, section "Last run"). The simulation has no delays. Shift timing is judged by the ``shift`` mode of the sign-off timing, and capture and fault coverage have not been checked.
+The shift simulation walks every chain through the netlist and shifts a pattern of length L + 96 through it. That is 25 chains in all, the lane's four on its own netlist and the top's 21 with the lanes inside, and Dacnis-ACQ scan chains, section "Shift simulation", names the runs in which they shifted correctly. The simulation has no delays. Shift timing is judged by the ``shift`` mode of the sign-off timing, and capture and fault coverage have not been checked.
 
 Hand-off views
 --------------

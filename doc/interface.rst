@@ -103,7 +103,7 @@ Top level ports
 Symbol streams
 ~~~~~~~~~~~~~~
 
-Stream i feeds lane i. ``sym{i}_ready`` is low during the core reset and in the first cycle after it, and high from then on, so the channelizer never needs a buffer for stalls. A symbol is taken at every edge at which valid and ready are high. A window starts with a symbol that has ``sym{i}_start`` set, and takes the next 1,024 valid symbols including the start symbol. Gaps in ``sym{i}_valid`` are allowed anywhere. When the lane has no free buffer, or is disabled, the window is discarded (the lane's ``DROPPED`` counter counts the first case). The tag of a window is sampled with its start symbol.
+Stream i feeds lane i. ``sym{i}_ready`` is low during the core reset and in the first cycle after it, and high from then on, so the channelizer never needs a buffer for stalls. The core domain is in reset from the second ``clk`` edge that samples ``rst_n`` low to the second edge that samples it high. ``sym{i}_ready`` is low from the first of these edges and high from the edge after the second. T is 0 in the first cycle after the reset, so the earliest stamp is 1. A symbol is taken at every edge at which valid and ready are high. A window starts with a symbol that has ``sym{i}_start`` set, and takes the next 1,024 valid symbols including the start symbol. Gaps in ``sym{i}_valid`` are allowed anywhere. When the lane has no free buffer, or is disabled, the window is discarded (the lane's ``DROPPED`` counter counts the first case). The tag of a window is sampled with its start symbol.
 
 Log stream
 ~~~~~~~~~~
@@ -168,10 +168,12 @@ A record is three beats, the last with ``log_tlast`` set. ``log_tvalid`` is low 
 APB
 ~~~
 
-APB3 with wait states. An access completes when the core domain has performed it, normally within 12 ``pclk`` cycles, and longer for an indirect SRAM access or a lane register. While the APB side sees the core in reset, an access completes in its first access cycle with ``apb_pslverr`` set and no effect. That view passes a two-stage synchronizer, so it lasts up to 5 ``pclk`` cycles beyond the core's own reset. With ``apb_pslverr`` set, ``apb_prdata`` has no meaning. ``apb_paddr[1:0]`` are ignored. Reads of unmapped addresses return 0, and writes to them or to read-only registers have no effect, both without error.
+APB3 with wait states. An access completes when the core domain has performed it, normally within 12 ``pclk`` cycles, and longer for an indirect SRAM access or a lane register. While the APB side sees the core in reset, an access completes in its first access cycle with ``apb_pslverr`` set and no effect. That view passes a two-stage synchronizer, so it lasts up to 5 ``pclk`` cycles beyond the core's own reset. With ``apb_pslverr`` set, ``apb_prdata`` has no meaning. ``apb_paddr[1:0]`` are ignored. Reads of unmapped addresses return 0, as do reads of ``MEM_CMD`` and of lane register numbers 0x0B to 0x7F. Writes to unmapped addresses or to read-only registers have no effect. Neither gives an error.
 
 Top registers
 -------------
+
+Bits that the table does not name read as 0, and writes to them have no effect.
 
 .. list-table::
    :header-rows: 1
@@ -401,12 +403,12 @@ Report bus
      - Second-best score
 
 Configuration bus
-   The top raises ``cfg_valid`` with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` and holds them until the lane's ``cfg_ready``, a one-cycle pulse that also carries ``cfg_rdata`` for a read. The lane answers within 4 cycles, except for a read of ``MAP_DATA`` while the score map is in use, which waits until the lane has no granted window in process.
+   The top raises ``cfg_valid`` with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` and holds them until the lane's ``cfg_ready``, a one-cycle pulse that also carries ``cfg_rdata`` for a read. ``cfg_ready`` comes at most 4 cycles after the first cycle of ``cfg_valid``, except for a read of ``MAP_DATA`` while the score map is in use, which waits until ``STATUS`` bit 4 clears, in the second cycle after the edge that takes the record's last beat, and is answered at most 4 cycles later.
 
 Lane registers
 --------------
 
-Addresses are word addresses on ``cfg_addr``. Counters are 32 bits and wrap.
+Addresses are word addresses on ``cfg_addr``. Counters are 32 bits and wrap. Bits that the table does not name read as 0, and writes to them have no effect.
 
 .. list-table::
    :header-rows: 1
@@ -420,7 +422,7 @@ Addresses are word addresses on ``cfg_addr``. Counters are 32 bits and wrap.
      - ``CTRL``
      - RW
      - 0x3
-     - Bit 0 capture enable, bit 1 estimation enable, bit 2 map hold. Clearing capture enable stops new windows but not a capture in progress. Map hold stops new context requests, so no further window is processed, while capture goes on.
+     - Bit 0 capture enable, bit 1 estimation enable (taken once, when the lock is decided after the sweep), bit 2 map hold. Clearing capture enable stops new windows but not a capture in progress. Map hold stops new context requests, so no further window is processed, while capture goes on.
    * - 0x01
      - ``STATUS``
      - RO
@@ -489,13 +491,13 @@ Where requests meet
    * - Two lanes hold windows with the same carrier tag
      - The first request to be served is granted. The other is refused as owned by another lane while the first lane owns the carrier, and as not due once the first report has set the due time.
    * - Context requests from several lanes at once
-     - Served one at a time in round-robin order. Each lane gets exactly one response.
+     - Served one at a time in round-robin order, starting after the lane whose request was answered last, granted or refused. Each lane gets exactly one response.
    * - A context request and a report for the same carrier at once
-     - Both are served one at a time, in either order. A request served before the report's write-back sees the carrier owned.
+     - Both are served one at a time, in either order. A request served before the report's write-back sees the carrier owned. A lane's own report is always served before its next request, since the scheduler takes a waiting report before any request.
    * - Log full with ``log_tready`` low
      - New records are dropped whole and counted in ``LOG_DROPS``. Records already in the log are kept and sent once ``log_tready`` rises. Reports are never stalled by the log.
    * - APB read or write of a lane register while the lane processes a window
-     - Served within 4 cycles, except ``MAP_DATA``, which waits until the window is done.
+     - Served within 4 cycles, except ``MAP_DATA``, which waits until ``STATUS`` bit 4 clears, in the second cycle after the edge that takes the record's last beat, and is answered at most 4 cycles later.
    * - Core reset alone in mid-traffic
      - As in the Resets section of the specification. After the reset ends, ``sym{i}_ready`` is low for one cycle and high from the second, windows start at the next start symbol, every carrier is due and unowned, and the log is empty. An APB access that starts within 5 ``pclk`` cycles after the reset ends may complete with ``apb_pslverr`` and no effect, and a later one completes normally.
    * - APB reset alone in mid-access

@@ -30,16 +30,16 @@ Chains
      - ``pclk``
      - 87
 
-The figures are those of the scan stages of run dev-1.3o, and ``4_scan.chains`` is the reference for each run. The chains per clock come from ``scan_chains`` in ``flow/<level>/settings.tcl``, either a count on the level's only clock or a list of port bits for each clock, and ``scan_partitions`` names the first top bit of each lane instance.
+A full load or unload through the scan ports takes as many shift cycles as the longest chain has flops: 889 cycles, a lane's chain 1, which at the 40 ns shift clock (25 MHz) is 35.56 us, for the lane alone and for the chip, since the top's ports carry the lanes' chains. The lockup latches between clock branches are counted in the table of section "Stitching". The figures are those of the scan stages of run dev-1.3p, built from the flow and RTL of commit c8c4357 (the same as those of run dev-1.3o), and ``4_scan.chains`` is the reference for each run. The chains per clock come from ``scan_chains`` in ``flow/<level>/settings.tcl``, either a count on the level's only clock or a list of port bits for each clock, and ``scan_partitions`` names the first top bit of each lane instance.
 
 Stitching
 ---------
 
 We first group the flops of a clock by their clock branch, which is the net at the flop's clock pin: the root or the output of one clock gate. The branches are taken in order of their mean place along the edge that holds the scan pins, and one route is built through each branch in turn, by nearest neighbour and then by two-opt. That route is cut into pieces of equal flop count, one per chain, and the pieces go to the scan pins in order along the same edge. Within a chain the route is improved once more, starting at its ``scan_in`` pin.
 
-A flop whose output feeds nothing but the D pin of another flop on its branch is always followed by that flop. This keeps the first stage of every synchronizer (the three in ``u_apb``, ``u_core_reset`` and ``u_apb_reset``) in front of its second stage, so that no chain leaves a first stage elsewhere or ends on one. The lane has 1,015 such pairs and the top 133.
+A flop whose output feeds nothing but the D pin of another flop on its branch is always followed by that flop. This keeps the first stage of every synchronizer (the three in ``u_apb``, ``u_core_reset`` and ``u_apb_reset``) in front of its second stage, so that no chain leaves a first stage elsewhere or ends on one. The lane has 1,015 such pairs and the top 135 (run dev-1.3p).
 
-Where a chain passes from one branch to another, an ``sg13g2_dllrq_1`` lockup latch is placed beside the last flop of the old branch, with ``GATE_N`` on that branch and ``RESET_B`` on its own ``sg13g2_tiehi``. Since synthesis gates every bank of four or more flops with one enable, the lane has 63 (the SRAM wrappers' pin registers have gates of their own there) and the top 30 (run dev-1.3o). The top's chains on ``clk`` pass its own gated branches in the same way, and ``pclk`` has a chain of its own.
+Where a chain passes from one branch to another, an ``sg13g2_dllrq_1`` lockup latch is placed beside the last flop of the old branch, with ``GATE_N`` on that branch and ``RESET_B`` on its own ``sg13g2_tiehi``. Since synthesis gates every bank of four or more flops with one enable, the chains pass between many branches (the SRAM wrappers' pin registers have gates of their own in the lane); the table below counts the latches. The top's chains on ``clk`` pass its own gated branches in the same way, and ``pclk`` has a chain of its own.
 
 A hop longer than 150 um starts with an ``sg13g2_buf_1``, so that the flop's functional loads don't see the scan wire, and every scan port gets a buffer beside its pin. The stage then repairs the added loads, sizes cells to win back setup, and legalizes. It fails if any ``SCD`` pin is still open or if ``check_setup`` reports anything.
 
@@ -52,19 +52,19 @@ At the top the RTL ties the lanes' ``scan_in`` low and leaves their ``scan_out``
      - Lockup latches
      - Hop buffers
      - Flop to flop wire
-     - Worst setup, slow, before and after
+     - Worst setup, slow, placement and scan stages
    * - ``acq_lane``
+     - 63
      - 56
-     - 54
-     - 90.1 mm
-     - -0.107 ns, +0.036 ns
+     - 89.8 mm
+     - +0.027 ns, +0.041 ns
    * - ``dacnis_acq``
      - 30
-     - 25
-     - 59.4 mm
-     - +0.188 ns, +0.158 ns
+     - 22
+     - 58.5 mm
+     - +0.117 ns, +0.119 ns
 
-The worst paths before and after stitching are those of the scan stage's setup repair in run dev-1.3m, which closes the lane's placement misses.
+The table gives the scan stages of run dev-1.3p, the top's with the routed lane's views. The setup figures are the worst slack in the summaries of the placement and scan stages. In the lane the stitched chains cost setup until the scan stage's own repair, which starts at -0.121 ns and ends at +0.060 ns before legalization; at the top that repair finds nothing to do.
 
 Shift simulation
 ----------------

@@ -150,7 +150,7 @@ Chip sums
 Fine frequency search
    The coarse frequency can be off by up to half a bin at -10 dB, while a coherent decode needs the residual within about 3e-4 cycles per symbol. We therefore search in two stages. The first stage tries f_s = 64 * s for s from -20 to 20, which covers half a bin on each side, and the second tries f_s = F1 + 16 * t for t from -5 to 5 around the first stage's result F1. Frequencies are in units of 2^-16 cycles per symbol, so the final step is 2^-12 cycles per symbol (2.4e-4). The second stage reaches 80 units on each side of F1, because the codeword at 64 units from its true frequency looks much like the codeword with Walsh index bit 5 flipped, at about 0.72 of the full magnitude. Note that a residual of about 1,250 units or more after the coarse frequency is decoded as its half-turn alias. Half a turn a chip (2,520.6 units) multiplies chip c by (-1)^c, which is bit 0 of the index, so the chip sums of a carrier at r with index i are those of a carrier at r - 2,520.6 with index i xor 1, and only the coarse frequency separates them (Dacnis-ACQ design review, row E2).
 
-   At each frequency, chip sum c is rotated by phi = -(f_s * (13c + 40)) mod 2^16, which refers it to the centre of the known part. A 64-point Walsh-Hadamard transform Y(i) = sum over c of y'(c) * (-1)^parity(i and c) then follows, built from three radix-4 stages with c = 16 c2 + 4 c1 + c0. Stage A combines over c0, stage B over c1 and stage C over c2. Each stage forms the four outputs of its group as sum over b of (-1)^parity(a and b) * x(b) for a from 0 to 3, and shifts each result right by one bit arithmetically. Groups are taken in ascending order of 4 times the higher of the other two digits plus the lower, and outputs in ascending a. Stage A writes output a of group (c2, c1) to score map address 128 + 16 c2 + 4 c1 + a, and stage B output a of group (c2, c0) to 192 + 16 c2 + 4 a + c0. Stage C's outputs are not stored, and output a of group (c1, c0) is Y(16 a + 4 c1 + c0). After estimation, addresses 128 to 255 hold the stages of the last frequency tried, F1 + 80. For each output of stage C the lane forms the magnitude
+   At each frequency, chip sum c is rotated by phi = -(f_s * (13c + 40)) mod 2^16, which refers it to the centre of the known part. A 64-point Walsh-Hadamard transform Y(i) = sum over c of y'(c) * (-1)^parity(i and c) then follows, built from three radix-4 stages with c = 16 c2 + 4 c1 + c0. Stage A combines over c0, stage B over c1 and stage C over c2. Each stage forms the four outputs of its group as sum over b of (-1)^parity(a and b) * x(b) for a from 0 to 3, and shifts each result right by one bit arithmetically. Groups are taken in ascending order of 4 times the higher of the other two digits plus the lower, and outputs in ascending a. Stage A writes output a of group (c2, c1) to score map address 128 + 16 c2 + 4 c1 + a, and stage B output a of group (c2, c0) to 192 + 16 c2 + 4 a + c0, both in the chip sums' format, {I[15:0], Q[15:0]}. Stage C's outputs are not stored, and output a of group (c1, c0) is Y(16 a + 4 c1 + c0). After estimation, addresses 128 to 255 hold the stages of the last frequency tried, F1 + 80. For each output of stage C the lane forms the magnitude
 
       mag = max(abs(Y_I), abs(Y_Q)) + (min(abs(Y_I), abs(Y_Q)) >> 2) + (min(abs(Y_I), abs(Y_Q)) >> 3)
 
@@ -174,7 +174,7 @@ Walsh index and frequency
 Polarity, phase and MER
    With the Walsh index known, the whole header is known but for its polarity, so it serves as 900 pilots. The lane reads the header again, rotates it by -(f_e * k) mod 2^16 and forms u(k) = z * conj(r(k)). It accumulates three sums: K = sum of u(k) over the known part (k < 68), C = sum of u(k) * (-1)^parity(i* and c) over the chips (c = (k - 68) / 13), and S2 = sum of (u_I^2 + u_Q^2) over all 900 symbols. The polarity q is 1 when C_I * K_I + C_Q * K_Q < 0, and 0 otherwise, and the MODCOD is ``{i*[5:0], q}``. Deciding the polarity here, at the final frequency, keeps the 68 known symbols coherent. S1 = K + C when q is 0 and K - C when q is 1, which is the sum of u(k) * conj(c(k)).
 
-   With N = 900, the signal power is ``|S1|^2 / N^2`` and the error power S2 / N minus that, so the MER is num / den with num = S1_I^2 + S1_Q^2 and den = 900 * S2 - num. The lane reports it in units of 1/16 dB as 3 * (L(num) - L(den)), where L(x) = 16 * msb(x) + the four bits below the most significant set bit (zeros below bit 0), and L(0) = 0. When den is zero or negative the MER is 32,767, and otherwise when num is zero it is -32,768. Note that the factor 3 stands for 10 log10(2) = 3.01 dB an octave, and the piecewise-linear L is within 0.09 of log2, so the figure is within about 0.3 dB of the true MER.
+   With N = 900, the signal power is ``|S1|^2 / N^2`` and the error power S2 / N minus that, so the MER is num / den with num = S1_I^2 + S1_Q^2 and den = 900 * S2 - num. The lane reports it in units of 1/16 dB as 3 * (L(num) - L(den)), where L(x) = 16 * msb(x) + the four bits below the most significant set bit (zeros below bit 0), and L(0) = 0. When den is zero or negative the MER is 32,767, and otherwise when num is zero it is -32,768. Note that the factor 3 stands for 10 log10(2) = 3.01 dB an octave. L keeps the four bits below the leading one by truncation, so L(x) / 16 is up to 0.15 below log2(x), and the figure is within about 0.5 dB of the true MER.
 
    The phase is the angle of S1, in units of 2^-16 cycle, from a CORDIC in vectoring mode. If S1_I < 0, (x, y) = (-S1_I, -S1_Q) and the angle starts at 32,768, otherwise (x, y) = S1 and the angle starts at 0. Then for i from 0 to 13, if y >= 0 the lane sets x = x + (y >>> i), y = y - (x >>> i) and adds A(i) to the angle, and otherwise x = x - (y >>> i), y = y + (x >>> i) and subtracts A(i), where both updates use the old x and y and A(i) = round(65,536 * atan(2^-i) / (2 pi)). The result is taken mod 2^16. Since S1 averages over the header, it is the carrier phase at the header's centre, referred to the first symbol by the estimated frequency. A residual frequency error r moves it by about 449.5 r.
 
@@ -194,13 +194,13 @@ Top level operation
    Two register stages for every stream, one at the top's pins and one at each lane's pins, with no flow control, since every ``sym_ready`` is high whenever the core is out of reset, from the second cycle after the reset on. It also holds the time base T and drives ``time_sync`` through the same two stages to every lane.
 
 ``top_sched``
-   Holds 128 carrier contexts in ``u_ctx``, one 64-bit word each at addresses 0 to 127. A context word holds the enable bit, the carrier's lock threshold and its 48-bit due time. The valid bit of each due time and the four owned tags, one for each lane, are flip-flops cleared by the core reset. Requests from the four lanes are served one at a time in round-robin order. A request is refused when the carrier is disabled, when another lane owns it, or when its due time is valid and T - due, as a signed 48-bit difference, is negative. A grant makes the lane the owner. A report releases the owner, writes the due time stamp + ``INTERVAL`` back with its valid bit set, and leaves the rest of the word as it was. The due time is added in two registered halves, low 24 bits first, and the sum is registered again before it goes to ``u_ctx``. It therefore takes ``INTERVAL`` as it stood in the cycle before the scheduler picks the report, and a write to ``INTERVAL`` in the pick cycle itself applies to the next report. The stamp is in the second and third beats of a record, which are taken at least three cycles before its last beat, so the sum is final when the write is issued. When it has nothing else to do, the scheduler reads one context after another and clears the valid bit of every due time that has passed. The 128 contexts are scanned within 2^16 cycles whenever fewer than one request and one report arrive every 128 cycles, far below the 2^47 cycles at which the sign of the difference would turn, so a carrier that was off the air for weeks is due at once when it returns.
+   Holds 128 carrier contexts in ``u_ctx``, one 64-bit word each at addresses 0 to 127. A context word holds the enable bit, the carrier's lock threshold and its 48-bit due time. The valid bit of each due time and the four owned tags, one for each lane, are flip-flops cleared by the core reset. Requests from the four lanes are served one at a time in round-robin order, starting after the lane whose request was answered last, granted or refused. A request is refused when the carrier is disabled, when another lane owns it, or when its due time is valid and T - due, as a signed 48-bit difference, is negative. A grant makes the lane the owner. A report releases the owner, writes the due time stamp + ``INTERVAL`` back with its valid bit set, and leaves the rest of the word as it was. The due time is added in two registered halves, low 24 bits first, and the sum is registered again before it goes to ``u_ctx``. It therefore takes ``INTERVAL`` as it stood in the cycle before the scheduler picks the report, and a write to ``INTERVAL`` in the pick cycle itself applies to the next report. The stamp is in the second and third beats of a record, which are taken at least three cycles before its last beat, so the sum is final when the write is issued. When it has nothing else to do, the scheduler reads one context after another and clears the valid bit of every due time that has passed. The 128 contexts are scanned within 2^16 cycles whenever fewer than one request and one report arrive every 128 cycles, far below the 2^47 cycles at which the sign of the difference would turn, so a carrier that was off the air for weeks is due at once when it returns.
 
 ``top_stats``
    Read-modify-write statistics in ``u_stats``. Addresses 0 to 127 hold each carrier's MER count, sum, minimum and maximum, and addresses 128 to 255 a 128-bin MODCOD histogram over all carriers. Each report whose window was estimated (lock with est enabled) updates its carrier's word and then its MODCOD bin. One update is in flight at a time.
 
 ``top_log``
-   Event log in ``u_log``, a circular buffer of 512 64-bit entries, drained through a two-entry skid buffer to the AXI4-Stream master. Every report appends one three-beat record while the log is enabled. A record that finds fewer than three free entries is dropped whole and counted, and one that arrives while the log is disabled is neither appended nor counted. The fill level counts entries not yet read from ``u_log``, and up to two more may wait in the skid buffer. The first beat of a record carries a start marker and its length, so that software can find the next record after a torn one.
+   Event log in ``u_log``, a circular buffer of 512 64-bit entries, drained through a two-entry skid buffer to the AXI4-Stream master. Every report appends one three-beat record while the log is enabled. A record that finds fewer than three free entries is dropped whole and counted, and one that arrives while the log is disabled is neither appended nor counted. The fill level counts entries not yet read from ``u_log``, and up to two more may wait in the skid buffer. The first beat of a record carries a start marker and its length, so that software can find the next record after a torn one. The skid buffer takes two entries whenever it has room, so with ``log_tready`` low from an empty log 171 records are kept (fill 511) and the next one is dropped.
 
 ``top_apb``
    APB3 slave in the ``pclk`` domain. Each access crosses to the core domain by a four-phase request and acknowledge handshake with two-stage synchronizers, and the address, write data and read data are held stable in registers while the handshake crosses.
@@ -217,7 +217,7 @@ Shared SRAM ports
 Resets
 ------
 
-Each domain has a reset synchronizer, through which both the assertion and the release of the reset pin pass. Every register of the domain therefore enters and leaves reset at a clock edge, and an SRAM access in progress when the reset arrives is performed completely at that edge and no later access follows. The clock must run while the reset pin is low. Every register that drives an SRAM input has either a synchronous reset or none. The lanes' ``rst_n`` is the top's synchronized core reset, so lanes and top leave reset at the same edge.
+Each domain has a reset synchronizer, through which both the assertion and the release of the reset pin pass. Every register of the domain therefore enters and leaves reset at a clock edge, and an SRAM access in progress when the reset arrives is performed completely at that edge and no later access follows. The clock must run while the reset pin is low. Every register that drives an SRAM input has either a synchronous reset or none. The lanes' ``rst_n`` is the top's synchronized core reset, so lanes and top leave reset at the same edge. The core domain is in reset from the second ``clk`` edge that samples ``rst_n`` low to the second edge that samples it high. ``sym{i}_ready`` is low from the first of these edges and high from the edge after the second. T is 0 in the first cycle after the reset, so the earliest stamp is 1.
 
 Core reset alone
    Every core register of the top and the lanes is cleared. The four ``sym_ready`` outputs and ``log_tvalid`` are low while the reset is asserted and in the first cycle after it, and no transfer is accepted at any port of the core domain. An APB access that starts while the APB side sees the core in reset completes in its first access cycle with ``apb_pslverr`` set. The APB side sees the core's reset state through a two-stage synchronizer, so this also holds for an access that starts up to 5 ``pclk`` cycles after the core domain leaves reset. An access already crossing when the core reset arrives completes with ``apb_pslverr`` once the handshake returns, and may or may not have been performed. The time base restarts at 0. The owned tags and the due valid bits are cleared, so no carrier is owned and every carrier is due. The SRAM contents stay, except that a read-modify-write cut by the reset is either complete or not done. The log's pointers are cleared, so its content is lost, and a record being sent is torn. Configuration registers return to their reset values.

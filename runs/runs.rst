@@ -470,5 +470,25 @@ One row a run that decided something. Setup and hold are the worst slack at the 
      - 
      - 
      - Power recovery at the 125 MHz grade
+   * - dev-1.3p
+     - 917cbbb (flow and RTL of c8c4357)
+     - ``acq_lane``
+     - GDS, no sign-off run; every stage figure below equals dev-1.3o's
+     - -0.363 / -3.588 after the tree; -0.047 / -0.076 at global route; -0.405 routed; +0.064 / 0 (flow)
+     - +0.321 / +0.102 at global route; +0.119 fast (flow)
+     - 0
+     - 0
+     - 70% (final stage's report)
+     - Dacnis-ACQ scan chains, sections "Chains" and "Stitching"
+   * - dev-1.3p
+     - 917cbbb
+     - ``dacnis_acq``
+     - scan stage, with the views of dev-1.3p's routed lane
+     - +0.117 placed; +0.119 after the scan stage
+     - -0.720 / -0.536 placed (hold is repaired after the tree)
+     - 
+     - 
+     - 
+     - Dacnis-ACQ scan chains, sections "Chains" and "Stitching"
 
 n.r. means not recorded. The hold misses before the clock tree are all SRAM inputs fed straight from the wrapper's pin registers, as the specification expects (about 0.65 ns of delay a pin is still to be added).

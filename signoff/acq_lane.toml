@@ -73,7 +73,7 @@ reason = "a lockup latch wherever a scan chain passes from one clock gate's bran
 [[allow]]
 what = "unread_input"
 names = ["cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]", "ctx_rsp_data[8]", "ctx_rsp_data[9]", "ctx_rsp_data[10]", "ctx_rsp_data[11]", "ctx_rsp_data[12]", "ctx_rsp_data[13]", "ctx_rsp_data[14]", "ctx_rsp_data[15]", "ctx_rsp_data[16]", "ctx_rsp_data[17]", "ctx_rsp_data[18]", "ctx_rsp_data[19]", "ctx_rsp_data[20]", "ctx_rsp_data[21]", "ctx_rsp_data[22]", "ctx_rsp_data[23]", "ctx_rsp_data[24]", "ctx_rsp_data[25]", "ctx_rsp_data[26]", "ctx_rsp_data[27]", "ctx_rsp_data[28]", "ctx_rsp_data[29]", "ctx_rsp_data[30]"]
-reason = "lane registers are at most 16 bits wide, and context response bits 30:8 are zero by the interface specification"
+reason = "lane registers are at most 16 bits wide; of the context response, bits 30:29 are the refusal reason, which the lane does not use because it counts every refusal alike, and bits 28:8 are zero"
 
 # Release 1.2 is the 125 MHz grade: the core period of the design
 # description is held at 8.000 ns, inside the specification's 8.695 ns

@@ -4,7 +4,7 @@ Dacnis-ACQ is the DVB-S2X very-low-SNR header acquisition and carrier logger of 
 
 ![Routed top level on its L outline, four lanes and the corner with the top's SRAMs (run release-1.2)](doc/images/dacnis_acq_routed.png)
 
-**Status: release 1.2, the 125 MHz grade, is the signed-off release, at commit `5787680`. Main carries the work on release 1.3, the same grade at lower power, which is not entered as a release (section "Release 1.3, in progress").** Release 1.2 runs the core clock at 8.000 ns in `func` at both levels, with the function, the outlines, the pins and every limit of the specification unchanged. A layout signed off at 8.000 ns also meets the specification's 8.695 ns, which stays the locked limit. The sweep and the estimation keep their cycle counts (57,998 and 20,033), so a lane's sweep and estimation take 624 us instead of 679 us, and every carrier's revisit time falls by the same 8%. The figures below come from run dev-1.2, which built both levels from the flow, RTL and constraints of commit `928f78d` and ran `signoff run --record` at both levels and every project check (`runs/2026-12-23-release-1.2.rst`, `runs/runs.rst`, `runs/signoff.csv`). Run release-1.2 then ran `make signoff` from a clean checkout of the release commit `5787680` with an empty build folder and the locked files beside it, in 1 h 37 min: both levels gave the same final DEF files byte for byte, the same sign-off figures and the same flat timing excerpts, and the `record` check passed against `runs/signoff.csv` (section "Release runs").
+**Status: release 1.2, the 125 MHz grade, is the signed-off release, at commit `5787680`. Main carries the work on release 1.3, the same grade at lower power, which is not entered as a release (section "Release 1.3, in progress").** Release 1.2 runs the core clock at 8.000 ns in `func` at both levels, with the function, the outlines, the pins and every limit of the specification unchanged. A layout signed off at 8.000 ns also meets the specification's 8.695 ns, which stays the locked limit. The cycle counts stay (57,998 from grant to report of a window without estimation, 20,033 for the estimation), so a window with estimation takes 624 us from grant to report instead of 679 us, and every carrier's revisit time falls by the same 8%. The figures below come from run dev-1.2, which built both levels from the flow, RTL and constraints of commit `928f78d` and ran `signoff run --record` at both levels and every project check (`runs/2026-12-23-release-1.2.rst`, `runs/runs.rst`, `runs/signoff.csv`). Run release-1.2 then ran `make signoff` from a clean checkout of the release commit `5787680` with an empty build folder and the locked files beside it, in 1 h 37 min: both levels gave the same final DEF files byte for byte, the same sign-off figures and the same flat timing excerpts, and the `record` check passed against `runs/signoff.csv` (section "Release runs").
 
 ## Release 1.3, in progress
 
@@ -19,7 +19,7 @@ Release 1.3 is to bring the lane to at most 20.6 mW and the top to at most 99.2 
 | Lane setup / hold, flow (PDK Liberty) | +0.017 ns setup | +0.064 / +0.119 ns | final stage |
 | Lane port skew | not recorded | 0.345 ns (at most 0.5) | lane sign-off run |
 | Lane utilization | 62.09%, 66%, 69%, 69.44% | 65% placement, 70% clock tree and global route, 69.94% final | stage reports |
-| Lane scan | 4 chains, 6 lockup latches | 4 chains of 862 to 889 flops, 63 lockup latches; shift of all four passes | scan stage, `make scan-shift-lane` (run dev-1.3n, same scan stage) |
+| Lane scan | 4 chains, 6 lockup latches | 4 chains, their flops, lockup latches and load time as in Dacnis-ACQ scan chains, section "Chains"; shift of all four passes | scan stage, `make scan-shift-lane` (run dev-1.3n, same scan stage) |
 | Top | SIGNOFF PASS, 124.0 mW | not signed off: its tree stage ended at -0.136 ns (total -0.463 ns) with its wrappers held on the free clock and lanes 0, 1 and 3 moved 0.70, 0.82 and 0.78 ns; global route began its setup repair at -1.341 ns over 326 endpoints (`u_logger.queued`) and the run was stopped 99 minutes into the stage, with the repair not past its first pass (run record: Power recovery at the 125 MHz grade, section "The top with held wrappers") | top flow, dev-1.3o |
 
 `signoff/dacnis_acq.toml` counts each lane at its 19.76 mW (`make lane-power`), so the top's own part may take 20.15 mW of its 99.2 mW goal (release 1.2: 20.95 mW). The lane rows of `runs/signoff.csv` are dev-1.3o's, and the top's rows are still release 1.2's. The top's 25 chains shift on the scan stage's netlist with the placed lane's views (CI on `c8c4357`). Until the top is signed off with its gates, main is not signed off as a release, `make signoff` on main fails, and release 1.2 stays the one to build.
@@ -52,7 +52,7 @@ A checkout of main carries no tags, so the table gives each release's commit. Re
 | Channels between lanes | at most 40 um | | 37.80 um (spine 120 um) | channel-widths, dev-1.2 |
 | Pin to capture SRAM write | at most 5 cycles, equal in all lanes | | 5 clocked elements for every data, valid and start bit in all four lanes | stage-count, dev-1.2 |
 | Flat timing | both modes, slow and fast, four instances, extracted | at 8.000 ns | func: setup +0.017 ns (chip, slow, inside lane 1's `u_est`), hold +0.068 ns (fast); through each lane at slow, setup +0.260, +0.061, +0.719 and +0.599 ns; shift: setup +6.533 ns, hold +0.068 ns. Lane ports: every setup figure of the lane's views on the safe side of flat timing (outputs by 0.045 to 0.096 ns, inputs 0.099 to 0.377 ns); early outputs up to 0.111 ns optimistic, so hold across the lane boundary is signed off flat | flat-timing, dev-1.2 |
-| Sweep | 460,000 / `DATAPATHS` cycles, goal sweep_work at most 480,000 | 624 us at 125 MHz | 57,998 cycles at 8 datapaths, 463,984 | lane bench, dev-1.2 |
+| Sweep | 460,000 / `DATAPATHS` cycles, goal sweep_work at most 480,000 | 464 us at 125 MHz | 57,998 cycles at 8 datapaths from grant to report of a window without estimation, which bounds the sweep that `SWEEP_CYCLES` counts (first buffer read to last score write); times 8 datapaths 463,984 | lane bench, dev-1.2 |
 | Estimation | 22,000 cycles | | 20,033 cycles | lane bench, dev-1.2 |
 | Lane size | about 17,000 cells | | 22,039 cells at 8 datapaths (21,817 in release 1.1); the report register adds 32 flops | lane sign-off run, dev-1.2 |
 | Top logic | about 12,000 cells | | 8,144 cells | top sign-off run, dev-1.2 |
