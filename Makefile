@@ -230,6 +230,66 @@ bench-stamp-case:
 	@if cmp -s rtl/top/top_rpt.sv $(STAMP_BUILD)_moved/top_rpt.sv; then echo "bench-stamp-case: the edit left top_rpt.sv as it was"; exit 1; fi
 	@$(call reject,$(call stamp_bench,$(STAMP_BUILD)_case,$(STAMP_BUILD)_moved/top_rpt.sv,1),stamp changed while the record waits in top_rpt)
 
+# The locked lane bench with the lane at 16 datapaths, where lane_corr has
+# its second drain. The sign-off's bench check refuses a parameter override,
+# so tests/cases/lane_bench_16.sed writes a copy of the bench that has one.
+.PHONY: bench-lane-16 bench-lane-16-case
+BENCH16_BUILD ?= build/bench16
+BENCH16_TESTS ?= acquire polarity scores control reset modcod
+BENCH16_SECONDS ?= 40
+BENCH16_DATA := tests/cases/lane_windows.hex tests/cases/lane_expect.hex tests/cases/lane_maps.hex
+BENCH16_MODELS := $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v
+
+# build in $(1) with lane_corr's source $(2) and run the tests $(3)
+define lane_bench_16
+command -v verilator > /dev/null || { echo "bench-lane-16: verilator is missing"; exit 1; }; \
+  for file in tb/acq_lane_tb.sv tests/cases/lane_bench_16.sed $(LANE_DESIGN) $(2) $(BENCH16_DATA) $(BENCH16_MODELS); do \
+    [ -s $$file ] || { echo "bench-lane-16: $$file is missing or empty"; exit 1; }; \
+  done; \
+  rtl=$$($(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(LANE_DESIGN)) \
+    || { echo "bench-lane-16: cannot read the file list of $(LANE_DESIGN)"; exit 1; }; \
+  period=$$($(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(LANE_DESIGN)) \
+    || { echo "bench-lane-16: cannot read the clock period of $(LANE_DESIGN)"; exit 1; }; \
+  printf '%s\n' $$rtl | grep -qx rtl/lane/lane_corr.sv \
+    || { echo "bench-lane-16: $(LANE_DESIGN) lists no rtl/lane/lane_corr.sv"; exit 1; }; \
+  rtl=$$(printf '%s\n' $$rtl | sed 's|^rtl/lane/lane_corr.sv$$|$(2)|'); \
+  rm -rf $(1) && mkdir -p $(1) || exit 1; \
+  sed -f tests/cases/lane_bench_16.sed tb/acq_lane_tb.sv > $(1)/acq_lane_tb.sv || exit 1; \
+  if cmp -s tb/acq_lane_tb.sv $(1)/acq_lane_tb.sv; then echo "bench-lane-16: the edit left acq_lane_tb.sv as it was"; exit 1; fi; \
+  grep -q '^  localparam int DATAPATHS_EXPECTED = 16;$$' $(1)/acq_lane_tb.sv \
+    || { echo "bench-lane-16: DATAPATHS_EXPECTED is not 16 in $(1)/acq_lane_tb.sv"; exit 1; }; \
+  grep -q '^  acq_lane #(.DATAPATHS(16)) dut ($$' $(1)/acq_lane_tb.sv \
+    || { echo "bench-lane-16: the lane is not built at 16 datapaths in $(1)/acq_lane_tb.sv"; exit 1; }; \
+  verilator --binary --timing --timescale 1ns/1ps --assert -DFUNCTIONAL -DUNIT_DELAY= -Wno-fatal -Wno-lint -Wno-style \
+    --x-initial unique --x-assign unique -j $(CHECK_THREADS) -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+    --top-module acq_lane_tb --Mdir $(1) -o acq_lane_tb $(1)/acq_lane_tb.sv $$rtl $(BENCH16_MODELS) > $(1)/build.log 2>&1 \
+    || { tail -n 20 $(1)/build.log; echo "bench-lane-16: the bench did not build, see $(1)/build.log"; exit 1; }; \
+  status=0; \
+  for test in $(3); do \
+    timeout $(BENCH16_SECONDS) $(1)/acq_lane_tb +verilator+seed+1 +test=$$test +period_ns=$$period > $(1)/$$test.log 2>&1; code=$$?; \
+    grep -e MISMATCH -e Watchdog -e '^BENCH' -e '^Checked' -e '^FIGURE' -e '%Error' -e '%Fatal' $(1)/$$test.log | head -n 30; \
+    last=$$(grep -v -e '^- ' -e '^FIGURE ' $(1)/$$test.log | tail -n 1); \
+    if [ $$code -eq 124 ]; then echo "bench-lane-16: test $$test timed out after $(BENCH16_SECONDS) s"; status=1; \
+    elif [ $$code -ne 0 ]; then echo "bench-lane-16: test $$test ended with status $$code"; status=1; \
+    elif [ "$$last" != "BENCH PASS" ]; then echo "bench-lane-16: test $$test did not end with BENCH PASS"; status=1; \
+    elif grep -q -e MISMATCH -e 'BENCH FAIL' -e '%Error' -e '%Fatal' -e 'readmem file not found' $(1)/$$test.log; then \
+      echo "bench-lane-16: test $$test passed with errors"; status=1; \
+    else echo "bench-lane-16: test $$test passed"; fi; \
+  done; \
+  exit $$status
+endef
+
+bench-lane-16:
+	@$(call lane_bench_16,$(BENCH16_BUILD)/bench,rtl/lane/lane_corr.sv,$(BENCH16_TESTS))
+
+# drain 1 takes over the score writes one address late, by tests/cases/lane_corr_write_high_late.sed
+bench-lane-16-case:
+	@mkdir -p $(BENCH16_BUILD)/late_high && sed -f tests/cases/lane_corr_write_high_late.sed rtl/lane/lane_corr.sv > $(BENCH16_BUILD)/late_high/lane_corr.sv
+	@if cmp -s rtl/lane/lane_corr.sv $(BENCH16_BUILD)/late_high/lane_corr.sv; then echo "bench-lane-16-case: the edit left lane_corr.sv as it was"; exit 1; fi
+	@$(call reject,$(call lane_bench_16,$(BENCH16_BUILD)/case,$(BENCH16_BUILD)/late_high/lane_corr.sv,scores),MAP_DATA after entry 6: 96 of 512 words differ)
+
 # constraints and taps before routing
 early-lane: lane-place
 	$(SIGNOFF) run signoff/acq_lane.toml --early $(LANE_BUILD)/4_place.odb -j $(JOBS) --out build/signoff/acq_lane.early

@@ -135,6 +135,17 @@ The window of accepted ``INTERVAL`` values is wider than the rule in the specifi
 
 The bad case, ``make bench-stamp-case``, edits a copy of ``top_rpt.sv`` in the build folder with ``tests/cases/bench_stamp_last_beat.sed``. The low word of the stamp then trades places with the last beat in the holding register, so it changes at the edge that raises ``rec_valid``. The target passes only when the bench fails with the assertion's message, and fails when the edit no longer applies.
 
+Lane bench at 16 datapaths
+--------------------------
+
+The lane is built at its default of 8 datapaths, and every sign-off run uses that. Above 13 datapaths ``lane_corr`` has a second drain, with its own ring of score accumulators and a selection of the ring that writes each score map word, and no run at 8 reaches that logic. The sign-off's bench check refuses a parameter override in the bench, so ``make bench-lane-16`` writes a copy of ``tb/acq_lane_tb.sv`` into ``build/bench16`` with ``tests/cases/lane_bench_16.sed``. The copy sets ``DATAPATHS_EXPECTED`` to 16 and instantiates the lane with ``DATAPATHS`` at 16. The target fails when the edit leaves the bench as it was or when either line is missing from the copy.
+
+We build the copy in Verilator with the options of the sign-off's bench build (``-DFUNCTIONAL``, ``--x-initial unique``, ``--x-assign unique``, ``-O1``) and ``--assert``. The RTL files come from ``designs/acq_lane.json``, and the kit's SRAM model and its Verilog model of the clock gate cell are read from ``$PDK_ROOT``. The six tests of the bench run with ``+period_ns`` from the design's clock, each within ``BENCH16_SECONDS`` (40 s). A test passes when it exits with status 0, its last line before the figures is ``BENCH PASS`` and it printed no ``MISMATCH``, ``BENCH FAIL`` or Verilator error. A missing tool or file, a failed build, a crash or a time-out fails the target. A run takes about 40 s, most of it the build.
+
+The bench needs no other change. Its sweep limit follows from ``DATAPATHS_EXPECTED`` and comes to 30,000 cycles, the limit at 16 datapaths (Dacnis-ACQ specification, section "Sweep"), while a window that is not estimated takes 29,299 cycles from grant to report. The lane model gives the same scores and reports at 8 and 16 datapaths, so the committed cases serve both.
+
+The bad case, ``make bench-lane-16-case``, edits a copy of ``lane_corr.sv`` with ``tests/cases/lane_corr_write_high_late.sed`` so that drain 1 takes over the score writes one address late. Addresses 13 to 15 of every pass then hold the wrong words. The target runs the ``scores`` test and passes only when it fails with ``MAP_DATA after entry 6: 96 of 512 words differ``, which is three words in each of the 32 passes of the sweep, and it fails when the edit no longer applies.
+
 Symbol-port pin order
 ---------------------
 
