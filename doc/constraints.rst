@@ -274,6 +274,8 @@ Once the tree is built, ``clock_tree_built`` is set and the SDC is read again, s
 
 The tree builder balances a gated branch against the free ones only coarsely. In run dev-1.3k the registers behind ``u_est.u_fwht``'s two gates took their clock 0.23 ns before the estimator's other registers, and the path from ``u_est.state`` into ``u_fwht.hold_q`` missed setup by 0.113 ns while every path that those registers launch had 3.1 ns to spare. So before the repair, each clock gate, SRAM and lane is taken from the root down: where the worst setup slack of what its registers capture (or of its input pins) is under 0.2 ns (``skew_trigger``) and what they launch has more to spare, ``sg13g2_buf_2`` cells go ahead of its clock pin, one at a time, until its clock is half the difference later, at most ``skew_max`` (0.35 ns in the lane, 0.8 ns at the top, where the lanes' pins saw up to 2.6 ns between the two). Hold repair then sees the later clock. Sign-off holds the registers on port paths within 0.5 ns of the mean clock arrival, so a gate that clocks a register on a port path keeps its place, and no shifted register goes more than 0.3 ns past the mean. The lanes and SRAMs get no such bound: the top of release 1.2 passed that check with each lane's clock pin about 2 ns ahead of the top's registers (run dev-1.2, ``runs/clock_structure_slow.txt``), since a lane's registers sit behind its own tree. The stage lists what it did in ``reports/5_cts_gate_skew.rpt``.
 
+At the top the tree builder left the gated registers up to 0.73 ns after the mean of all registers and free ones up to 0.61 ns before it (run dev-1.3o), and the log port's registers, whose budget counts from the mean, are among the free ones. So before the gate skew, each top clock net whose registers all come more than 0.15 ns (``balance_tolerance``) early gets buffers of its driver's size between the driver and its loads, from the root down, until they reach the arrival at the 80th percentile of their clock's registers (``balance_quantile``), which is about where the gated registers take their clock. In run dev-1.3q this took 25 cells on ``clk``, most of them high in the tree, and put the medians of the free and gated registers at 5.773 and 5.862 ns at the slow corner, where a target at the mean had left them at 5.465 and 5.862 ns. Nets that lead to a lane are left to the gate skew, and the lane sets no tolerance. The stage lists what it did in ``reports/5_cts_balance.rpt`` (run record: Register balance in the top's clock tree).
+
 Every SRAM input needs hold repair. The macro's hold time at the slow corner is about 0.88 ns, and a register's clock to output is about 0.23 ns, so each input needs about 0.65 ns of added delay, which is two or three delay cells. They land in the hold band beyond each pin edge. In the lane, hold repair adds about 750 delay cells in all.
 
 The SRAMs' clock pins are balanced against the registers that talk to them. In the lane the tree builder's own macro tree lands close enough (run release-1.1, clock tree stage):

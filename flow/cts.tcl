@@ -200,6 +200,133 @@ estimate_parasitics -placement
 read_constraints func
 check_constraints 5_cts
 
+# The tree builder balances the clock gates' pins, not the registers
+# behind them. At the top the gated registers took their clock up to
+# 0.73 ns after the mean and free ones up to 0.61 ns before it (run
+# dev-1.3o), and the log port's registers, whose budget counts from the
+# mean, are among the free ones. Where a level sets balance_tolerance, each
+# clock net whose registers all come early gets buffers of its driver's
+# size between the driver and its loads, from the root down, until its
+# registers reach the target within the tolerance. The target is the
+# arrival at balance_quantile of the clock's registers. Nets that lead to a
+# hardened block are left alone.
+proc clock_children {net} {
+  set children {}
+  set sinks {}
+  set blocks 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[$master isBlock] && $name ne $::memory} {
+      incr blocks
+    } elseif {[string match *lgcp* $name]} {
+      lappend children [[$inst findITerm GCLK] getNet]
+    } elseif {[$master isSequential] || [$master isBlock]} {
+      lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+    } elseif {[string match sg13g2_buf_* $name]} {
+      lappend children [[$inst findITerm X] getNet]
+    } else {
+      incr blocks
+    }
+  }
+  return [list $children $sinks $blocks]
+}
+proc clock_sinks_below {net} {
+  lassign [clock_children $net] children sinks blocks
+  foreach child $children {
+    if {$child eq "NULL"} continue
+    lassign [clock_sinks_below $child] child_sinks child_blocks
+    lappend sinks {*}$child_sinks
+    incr blocks $child_blocks
+  }
+  return [list $sinks $blocks]
+}
+proc pin_arrivals {names} {
+  set arrivals {}
+  foreach name $names {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {abs($arrival) < 1e6} { lappend arrivals $arrival }
+  }
+  return $arrivals
+}
+proc balance_clock {port tolerance quantile log} {
+  set block [ord::get_db_block]
+  set root [[$block findBTerm $port] getNet]
+  lassign [clock_sinks_below $root] sinks
+  set arrivals [pin_arrivals $sinks]
+  set sorted [lsort -real $arrivals]
+  set target [lindex $sorted [expr {int($quantile * ([llength $sorted] - 1))}]]
+  puts $log [format "%s: %d sinks, from %.3f to %.3f ns, target %.3f at quantile %.2f" $port [llength $sorted] \
+    [lindex $sorted 0] [lindex $sorted end] $target $quantile]
+  set added 0
+  set queue [list $root]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    lassign [clock_children $net] children
+    lappend queue {*}[lmap child $children { expr {$child eq "NULL" ? [continue] : $child} }]
+    lassign [clock_sinks_below $net] sinks blocks
+    if {$blocks || ![llength $sinks]} continue
+    set arrivals [pin_arrivals $sinks]
+    if {![llength $arrivals]} continue
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set latest [tcl::mathfunc::max {*}$arrivals]
+    set want [expr {min($target - $mean, $target + $tolerance - $latest)}]
+    if {$want < $tolerance} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set driver_inst [$driver getInst]
+    set master [$driver_inst getMaster]
+    if {![string match sg13g2_buf_* [$master getName]]} { set master [[ord::get_db] findMaster sg13g2_buf_4] }
+    if {[$master getName] eq "sg13g2_buf_16"} { set master [[ord::get_db] findMaster sg13g2_buf_8] }
+    lassign [$driver_inst getLocation] x y
+    set probe [get_pins [lindex $sinks 0]]
+    set start [get_property $probe arrival_max_rise]
+    set delay 0.0
+    set cells 0
+    while {$delay < $want - $tolerance / 2.0 && $cells < 8} {
+      set buffer [odb::dbInst_create $block $master clkbuf_balance_$::balance_count]
+      set out [odb::dbNet_create $block clknet_balance_$::balance_count]
+      incr ::balance_count
+      $out setSigType CLOCK
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} { $load connect $out }
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $out
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set net $out
+      incr cells
+      estimate_parasitics -placement
+      set delay [expr {[get_property $probe arrival_max_rise] - $start}]
+    }
+    incr added $cells
+    puts $log [format "%-40s %4d sinks, mean %+.3f, latest %+.3f: %d cells of %s, %.3f ns later" \
+      [$driver_inst getName] [llength $sinks] [expr {$mean - $target}] [expr {$latest - $target}] $cells [$master getName] $delay]
+  }
+  return $added
+}
+if {[info exists balance_tolerance]} {
+  set balance_count 0
+  set balance_log [open $build/reports/5_cts_balance.rpt w]
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      balance_clock [get_full_name $source] $balance_tolerance $balance_quantile $balance_log
+    }
+  }
+  close $balance_log
+  puts "clock balance: $balance_count cells"
+  if {$balance_count} {
+    detailed_placement
+    estimate_parasitics -placement
+  }
+}
+
 # The tree builder balances a gated branch against the free ones only
 # coarsely: in run dev-1.3k the registers behind u_est.u_fwht's gates had
 # their clock 0.23 ns ahead of the other estimator registers and 0.36 ns

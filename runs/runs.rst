@@ -490,5 +490,25 @@ One row a run that decided something. Setup and hold are the worst slack at the 
      - 
      - 
      - Dacnis-ACQ scan chains, sections "Chains" and "Stitching"
+   * - dev-1.3q
+     - 6bf9711 with the register balance of the top's tree
+     - ``acq_lane``
+     - GDS and sign-off run (``--record``): SIGNOFF PASS, 29 checks, 19.762 mW; every stage figure equals dev-1.3o's
+     - +0.064 / 0 (flow); +0.145 sign-off
+     - +0.119 fast (flow); +0.122 sign-off
+     - 0
+     - 0
+     - 70% (final stage's report)
+     - Register balance in the top's clock tree
+   * - dev-1.3q
+     - 6bf9711 with the register balance of the top's tree
+     - ``dacnis_acq``
+     - GDS and sign-off run (``--record``): 29 checks passed, ``structure`` failed on the 30 lockup latches, 94.69 mW
+     - -0.276 / -0.505 after the tree; -0.845 before repair and -0.577 / -0.792 after it at global route; +0.047 / 0 (flow); +0.081 sign-off
+     - +0.523 / +0.246 after the tree; +0.486 / +0.132 at global route; +0.098 fast (flow); +0.090 sign-off
+     - 0
+     - 0
+     - 4,848,956, 55%
+     - Register balance in the top's clock tree
 
 n.r. means not recorded. The hold misses before the clock tree are all SRAM inputs fed straight from the wrapper's pin registers, as the specification expects (about 0.65 ns of delay a pin is still to be added).

@@ -24,16 +24,16 @@ dacnis_acq,bench_cycles,2.65793e+06
 dacnis_acq,bench_cycles_per_window,58074
 dacnis_acq,bench_resets_inside_report,5
 dacnis_acq,bench_windows_per_lane_per_mcycle,17.22
-dacnis_acq,cell_area_um2,307699
+dacnis_acq,cell_area_um2,322257
 dacnis_acq,core_area_um2,8.88177e+06
 dacnis_acq,die_area_um2,8.88177e+06
 dacnis_acq,excepted_endpoints,324
 dacnis_acq,exceptions,9
-dacnis_acq,hold_slack_ns,0.173811
+dacnis_acq,hold_slack_ns,0.08986
 dacnis_acq,max_delays_ns,8
 dacnis_acq,period_ns,8
-dacnis_acq,power_mw,123.989
-dacnis_acq,setup_slack_ns,0.334716
-dacnis_acq,synth_cells,8144
-dacnis_acq,timed_endpoints,9577
-dacnis_acq,wire_length_um,2.05683e+06
+dacnis_acq,power_mw,94.6871
+dacnis_acq,setup_slack_ns,0.081069
+dacnis_acq,synth_cells,8470
+dacnis_acq,timed_endpoints,10061
+dacnis_acq,wire_length_um,2.05724e+06

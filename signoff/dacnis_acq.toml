@@ -46,6 +46,11 @@ sources.VDD = [["TopMetal2", 2121.98, 57.80], ["TopMetal2", 2.50, 57.80], ["TopM
 sources.VSS = [["TopMetal2", 2121.98, 20.00], ["TopMetal2", 2.50, 20.00], ["TopMetal2", 2121.98, 95.60], ["TopMetal2", 2.50, 95.60], ["TopMetal2", 2121.98, 171.20], ["TopMetal2", 2.50, 171.20], ["TopMetal2", 2121.98, 246.80], ["TopMetal2", 2.50, 246.80], ["TopMetal2", 2121.98, 322.40], ["TopMetal2", 2.50, 322.40], ["TopMetal2", 2121.98, 398.00], ["TopMetal2", 2.50, 398.00], ["TopMetal2", 2121.98, 473.60], ["TopMetal2", 2.50, 473.60], ["TopMetal2", 2121.98, 549.20], ["TopMetal2", 2.50, 549.20], ["TopMetal2", 2121.98, 624.80], ["TopMetal2", 2.50, 624.80], ["TopMetal2", 2121.98, 700.40], ["TopMetal2", 2.50, 700.40], ["TopMetal2", 2121.98, 776.00], ["TopMetal2", 2.50, 776.00], ["TopMetal2", 2121.98, 851.60], ["TopMetal2", 2.50, 851.60], ["TopMetal2", 2121.98, 927.20], ["TopMetal2", 2.50, 927.20], ["TopMetal2", 2121.98, 1002.80], ["TopMetal2", 2.50, 1002.80], ["TopMetal2", 2121.98, 1026.00], ["TopMetal2", 2121.98, 1078.40], ["TopMetal2", 2.50, 1078.40], ["TopMetal2", 2121.98, 1154.00], ["TopMetal2", 2.50, 1154.00], ["TopMetal2", 2121.98, 1229.60], ["TopMetal2", 2.50, 1229.60], ["TopMetal2", 2121.98, 1305.20], ["TopMetal2", 2.50, 1305.20], ["TopMetal2", 2121.98, 1380.80], ["TopMetal2", 2.50, 1380.80], ["TopMetal2", 2121.98, 1456.40], ["TopMetal2", 2.50, 1456.40], ["TopMetal2", 2121.98, 1532.00], ["TopMetal2", 2.50, 1532.00], ["TopMetal2", 2121.98, 1607.60], ["TopMetal2", 2.50, 1607.60], ["TopMetal2", 2121.98, 1683.20], ["TopMetal2", 2.50, 1683.20], ["TopMetal2", 2121.98, 1758.80], ["TopMetal2", 2.50, 1758.80], ["TopMetal2", 2121.98, 1834.40], ["TopMetal2", 2.50, 1834.40], ["TopMetal2", 2121.98, 1910.00], ["TopMetal2", 2.50, 1910.00], ["TopMetal2", 2121.98, 1985.60], ["TopMetal2", 2.50, 1985.60], ["TopMetal2", 2121.98, 2061.20], ["TopMetal2", 2.50, 2061.20], ["TopMetal2", 2121.98, 2082.00], ["TopMetal2", 1117.74, 2136.80], ["TopMetal2", 2.50, 2136.80], ["TopMetal2", 1117.74, 2212.40], ["TopMetal2", 2.50, 2212.40], ["TopMetal2", 1117.74, 2288.00], ["TopMetal2", 2.50, 2288.00], ["TopMetal2", 1117.74, 2363.60], ["TopMetal2", 2.50, 2363.60], ["TopMetal2", 1117.74, 2439.20], ["TopMetal2", 2.50, 2439.20], ["TopMetal2", 1117.74, 2514.80], ["TopMetal2", 2.50, 2514.80], ["TopMetal2", 1117.74, 2590.40], ["TopMetal2", 2.50, 2590.40], ["TopMetal2", 1117.74, 2666.00], ["TopMetal2", 2.50, 2666.00], ["TopMetal2", 1117.74, 2741.60], ["TopMetal2", 2.50, 2741.60], ["TopMetal2", 1117.74, 2817.20], ["TopMetal2", 2.50, 2817.20], ["TopMetal2", 1117.74, 2892.80], ["TopMetal2", 2.50, 2892.80], ["TopMetal2", 1117.74, 2968.40], ["TopMetal2", 2.50, 2968.40], ["TopMetal2", 1117.74, 3044.00], ["TopMetal2", 2.50, 3044.00], ["TopMetal2", 1117.74, 3119.60], ["TopMetal2", 2.50, 3119.60], ["TopMetal2", 2.50, 3142.00], ["TopMetal2", 1117.74, 3195.20], ["TopMetal2", 2.50, 3195.20], ["TopMetal2", 1117.74, 3270.80], ["TopMetal2", 2.50, 3270.80], ["TopMetal2", 1117.74, 3346.40], ["TopMetal2", 2.50, 3346.40], ["TopMetal2", 1117.74, 3422.00], ["TopMetal2", 2.50, 3422.00], ["TopMetal2", 1117.74, 3497.60], ["TopMetal2", 2.50, 3497.60], ["TopMetal2", 1117.74, 3573.20], ["TopMetal2", 2.50, 3573.20], ["TopMetal2", 1117.74, 3648.80], ["TopMetal2", 2.50, 3648.80], ["TopMetal2", 1117.74, 3724.40], ["TopMetal2", 2.50, 3724.40], ["TopMetal2", 1117.74, 3800.00], ["TopMetal2", 2.50, 3800.00], ["TopMetal2", 1117.74, 3875.60], ["TopMetal2", 2.50, 3875.60], ["TopMetal2", 1117.74, 3951.20], ["TopMetal2", 2.50, 3951.20], ["TopMetal2", 1117.74, 4026.80], ["TopMetal2", 2.50, 4026.80], ["TopMetal2", 1117.74, 4102.40], ["TopMetal2", 2.50, 4102.40], ["TopMetal2", 1117.74, 4178.00], ["TopMetal2", 2.50, 4178.00]]
 
 [[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a lockup latch wherever a scan chain passes from one clock gate's branch to another, placed by the scan stage"
+
+[[allow]]
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "registers are word aligned, so the byte address bits are ignored as the interface specification says"

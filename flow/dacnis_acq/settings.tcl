@@ -91,6 +91,11 @@ set skew_trigger 0.2
 set skew_max 0.8
 set hold_margin 0.3
 set memory_clock_on_leaf 1
+# Early registers are delayed to the 80th percentile of their clock's
+# arrivals, about where the gated ones take theirs, to within the
+# tolerance (ns)
+set balance_tolerance 0.15
+set balance_quantile 0.8
 
 # routing
 # The top's cells are sparse, so Metal2 and Metal3 keep more of their
