@@ -322,5 +322,5 @@ signoff:
 	$(SIGNOFF) run signoff/acq_lane.toml -j $(JOBS) $(SIGNOFF_ARGS) --out build/signoff/acq_lane || status=1; \
 	$(PYTHON) scripts/lane_power.py build/signoff/acq_lane/report.json signoff/dacnis_acq.toml || status=1; \
 	$(SIGNOFF) run signoff/dacnis_acq.toml -j $(JOBS) $(SIGNOFF_ARGS) --out build/signoff/dacnis_acq || status=1; \
-	$(MAKE) checks scan-shift-final || status=1; \
+	$(MAKE) -k checks scan-shift-final || status=1; \
 	exit $$status

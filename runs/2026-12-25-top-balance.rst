@@ -9,7 +9,7 @@ Register balance in the top's clock tree
    Error: grt.tcl, 68 GRT-0116
    6_grt: failed after 9843 s (exit code 1)
 
-That failing stage was not run again here. The tree stage of that commit is run dev-1.3o's, whose global route began its setup repair at -1.341 ns over 326 endpoints and was still in its first pass 99 minutes later (run record: Power recovery at the 125 MHz grade, section "The top with held wrappers"). A repair that long leaves its buffers in the spine and the hub, and hold repair then adds its cells there too. The record of dev-1.3o already pointed at the tree: the top's gated registers took their clock up to 0.73 ns after the mean of all registers and free ones up to 0.61 ns before it, since the tree builder balances the clock gates' pins and not the registers behind them.
+That failing stage was not run again here. The tree stage of that commit is run dev-1.3o's, whose global route began its setup repair at -1.341 ns over 326 endpoints and was still in its first pass 99 minutes later (run record: Power recovery at the 125 MHz grade, section "The top with held wrappers"). The record of dev-1.3o already pointed at the tree: the top's gated registers took their clock up to 0.73 ns after the mean of all registers and free ones up to 0.61 ns before it, since the tree builder balances the clock gates' pins and not the registers behind them.
 
 The fix
 -------
@@ -92,8 +92,26 @@ The worst path at global route is the functional path from the scan input ``scan
 
 The top's sign-off run (``--record``) passed 29 checks and failed one: ``structure``, ``fail latch: 30 latches not listed under [[allow]] what = "latch": scan_lockup_16_0, ...``. Those are the scan stage's lockup latches between the top's gated branches, which the lane's configuration already allows, and ``signoff/dacnis_acq.toml`` now allows them too. The run gave 94.69 mW (goal at most 99.2), setup +0.081 ns and hold +0.090 ns, with ``rtl``, ``gatesim``, ``mutants``, ``drc`` and ``lvs`` among the passes.
 
+Run dev-1.3r
+------------
+
+Run dev-1.3r built both levels again in an empty folder from the content of commit 3745353, whose cts.tcl differs from dev-1.3q's in comments only, and ran ``make signoff`` on them. Every lane stage gave the same database as dev-1.3q, and the top's final DEF is the same byte for byte. The top's tree stage wrote a database that differs from dev-1.3q's in its bytes, with the same reports. ``make signoff`` gave SIGNOFF PASS at both levels (lane 30 checks, top 31, ``record`` among them, with the same figures as dev-1.3q), and the lane power check passed. Of the project checks, stage count, channel widths and four-state simulation pass, and the flat timing check fails. The make that runs the checks stopped there, so clock structure and the scan shift on the routed netlists (all 25 chains) ran in a second make and pass; ``make signoff`` now calls that make with ``-k``. The flat timing misses:
+
+.. code-block:: text
+
+   mode   corner scope     check   slack ns  startpoint -> endpoint
+   func   slow  chip      setup     -0.129  u_core_reset.stage2$_DFF_P_/Q -> u_lane1/u_cap1.clock_gate_1/GATE
+   func   slow  u_lane3   setup     -0.095  u_core_reset.stage2$_DFF_P_/Q -> u_lane3/u_cap1.clock_gate_1/GATE
+   func   fast  chip      hold      -0.011  scan_in[18] -> u_report.rec_beats[81]$_DFFE_PP_/SCD
+   shift  fast  chip      hold      -0.011  scan_in[18] -> u_report.rec_beats[81]$_DFFE_PP_/SCD
+
+The setup path leaves the core reset synchronizer at 5.635 ns, passes a 0.68 ns hold cell (``hold9051``) and eight ``sg13g2_buf_8`` repeaters, leaves the top at 8.50 ns, and then takes 2.96 ns inside lane 1 through two ``sg13g2_buf_1`` cells and a NAND gate to the gate of ``u_cap1``'s clock gate, whose clock arrives 0.816 ns later than the tree builder put it, from the gate skew. The top's sign-off run reads the same path on the lane's view and passes it. In the hold path, the input budget of ``scan_in[18]`` counts from ``u_lane0/u_est.store[565]`` at 1.923 ns, the register nearest the mean of every register in the chip, while the top alone counts it from one of its own registers, whose mean arrival at that corner is 2.279 ns in the top's sign-off run. Both misses stand in ``signoff/pending`` (row ``flat_timing``).
+
+The mutant draws left the lane's default 30 (``u_est.u_cg.enable`` held at 1) and control 98 (bit 1 of ``frequency_index + 4`` held at 0), as in earlier runs, and at the top default 27 (``u_lane0.u_peak.negative`` inverted), control 102 (``'state == PEAK'`` held at 1 in ``u_lane0.u_ctx.picked``) and control 104 (``u_report.log_seen`` inverted). Both mutant checks pass their bars (29 of 30 and 19 of 20 in the lane, 29 of 30 and 18 of 20 at the top). No test was added for 102 or 104.
+
 Not checked
 -----------
 
 * The failing global route of 3b95956 was not run again, so which cells overflowed there is not known. The link from its long repair to the overflow is read from dev-1.3o's records, not measured.
+* Why the reset path's hold cell is there was not traced, nor whether a smaller lane shift or a margin on the lanes' inputs closes the flat timing.
 * The balance step was tried on one placement. The split of a leaf that feeds both registers and a late gate was written and found no such leaf at the top, and it was left out.

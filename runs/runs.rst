@@ -510,5 +510,15 @@ One row a run that decided something. Setup and hold are the worst slack at the 
      - 0
      - 4,848,956, 55%
      - Register balance in the top's clock tree
+   * - dev-1.3r
+     - 3745353
+     - both
+     - GDS, ``make signoff``: SIGNOFF PASS at both levels (lane 30 checks, top 31), every project check passes but flat timing; the lane's databases and the top's final DEF equal dev-1.3q's
+     - same as dev-1.3q; flat timing -0.129 (func, slow)
+     - same as dev-1.3q; flat timing -0.011 (fast)
+     - 0
+     - 0
+     - same as dev-1.3q
+     - Register balance in the top's clock tree
 
 n.r. means not recorded. The hold misses before the clock tree are all SRAM inputs fed straight from the wrapper's pin registers, as the specification expects (about 0.65 ns of delay a pin is still to be added).

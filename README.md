@@ -8,21 +8,27 @@ Dacnis-ACQ is the DVB-S2X very-low-SNR header acquisition and carrier logger of 
 
 ## Release 1.3, in progress
 
-Release 1.3 is to bring the lane to at most 20.6 mW and the top to at most 99.2 mW on the sign-off workloads, with everything else unchanged (goals `power_mw` in both sign-off configurations). Main's flow inserts clock gates in synthesis at both levels, also on flops whose synchronous reset has priority over their enable. The SRAM wrappers hold their pin registers between accesses, with gates of their own in the lane (63 gates there, 6 from the RTL) and by their enable on the free clock at the top (30 gates). The clock tree stage sizes the latency balancer's delay chains down while keeping each chain's delay, and then delays a clock gate, SRAM or lane whose captures miss while its launches have time to spare (at most 0.35 ns in the lane and 0.8 ns at the top), leaving registers on port paths in place. Run dev-1.3o built the lane from commit `c8c4357` (run record: Power recovery at the 125 MHz grade):
+Release 1.3 is to bring the lane to at most 20.6 mW and the top to at most 99.2 mW on the sign-off workloads, with everything else unchanged (goals `power_mw` in both sign-off configurations). Main's flow inserts clock gates in synthesis at both levels, also on flops whose synchronous reset has priority over their enable. The SRAM wrappers hold their pin registers between accesses, with gates of their own in the lane (63 gates there, 6 from the RTL) and by their enable on the free clock at the top (30 gates). The clock tree stage sizes the latency balancer's delay chains down while keeping each chain's delay. At the top it then delays the registers that take their clock early to about where the gated ones take theirs (Dacnis-ACQ constraints and floorplan, section "Clock tree"). Last, it delays a clock gate, SRAM or lane whose captures miss while its launches have time to spare (at most 0.35 ns in the lane and 0.8 ns at the top), leaving registers on port paths in place. Run dev-1.3r built both levels from commit `3745353` and ran `make signoff` on them (run record: Register balance in the top's clock tree). Its lane equals dev-1.3o's at every stage, and its top's final DEF equals dev-1.3q's byte for byte:
 
-| Figure | Release 1.2 (dev-1.2) | dev-1.3o | Source |
+| Figure | Release 1.2 (dev-1.2) | Main (dev-1.3r) | Source |
 |---|---|---|---|
-| Lane verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks, the `power_mw` goal among them | lane sign-off run (`--record`) |
+| Sign-off command | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, lane 30 checks and top 31, the `power_mw` goals and `record` among them | `make signoff` |
 | Lane power | 25.76 mW | 19.76 mW (goal at most 20.6) | lane sign-off run |
 | Lane clock tree / registers / logic / SRAMs | 7.42 / 11.02 / 4.00 / 3.32 mW | 5.87 / 7.26 / 3.78 / 2.85 mW | lane sign-off run |
 | Lane setup / hold, sign-off | +0.230 / +0.097 ns | +0.145 / +0.122 ns | lane sign-off run |
 | Lane setup / hold, flow (PDK Liberty) | +0.017 ns setup | +0.064 / +0.119 ns | final stage |
 | Lane port skew | not recorded | 0.345 ns (at most 0.5) | lane sign-off run |
 | Lane utilization | 62.09%, 66%, 69%, 69.44% | 65% placement, 70% clock tree and global route, 69.94% final | stage reports |
-| Lane scan | 4 chains, 6 lockup latches | 4 chains, their flops, lockup latches and load time as in Dacnis-ACQ scan chains, section "Chains"; shift of all four passes | scan stage, `make scan-shift-lane` (run dev-1.3n, same scan stage) |
-| Top | SIGNOFF PASS, 124.0 mW | not signed off: its tree stage ended at -0.136 ns (total -0.463 ns) with its wrappers held on the free clock and lanes 0, 1 and 3 moved 0.70, 0.82 and 0.78 ns; global route began its setup repair at -1.341 ns over 326 endpoints (`u_logger.queued`) and the run was stopped 99 minutes into the stage, with the repair not past its first pass (run record: Power recovery at the 125 MHz grade, section "The top with held wrappers") | top flow, dev-1.3o |
+| Top power | 124.0 mW, lanes at 25.76 mW | 94.69 mW (goal at most 99.2), lanes at 19.76 mW, so the top's own part takes 15.65 mW of the 20.15 mW left to it (release 1.2: 20.95 mW) | top sign-off run |
+| Top setup / hold, sign-off | +0.335 / +0.174 ns | +0.081 / +0.090 ns | top sign-off run |
+| Top setup / hold, flow (PDK Liberty) | | +0.047 / +0.098 ns | final stage |
+| Top port skew | not recorded | 0.142 ns (at most 0.5) | top sign-off run |
+| Top global route | 2,683 s, -0.178 ns after repair | 806 s, -0.577 ns after repair, no overflow | global-route stage |
+| Scan | every chain shifts | all 25 chains shift on the routed netlists, the lane's 4 alone and the top's 21 with each lane's 4 through its scan pins; flops, lockup latches and load time as in Dacnis-ACQ scan chains, section "Chains" | `make scan-shift-final` |
+| Flat timing (PDK Liberty) | func setup +0.017 ns, hold +0.068 ns | func setup -0.129 ns (slow, the core reset into `u_lane1/u_cap1.clock_gate_1`, and -0.095 ns into lane 3), hold -0.011 ns (fast, func and shift, `scan_in[18]` into `u_report.rec_beats[81]`); shift setup passes | `make checks` |
+| Other project checks | pass | stage count (5 in every lane), channels (37.80 um), four-state and clock structure pass | `make checks` |
 
-`signoff/dacnis_acq.toml` counts each lane at its 19.76 mW (`make lane-power`), so the top's own part may take 20.15 mW of its 99.2 mW goal (release 1.2: 20.95 mW). The lane rows of `runs/signoff.csv` are dev-1.3o's, and the top's rows are still release 1.2's. The top's 25 chains shift on the scan stage's netlist with the placed lane's views (CI on `c8c4357`). Until the top is signed off with its gates, main is not signed off as a release, `make signoff` on main fails, and release 1.2 stays the one to build.
+The sign-off command passes at both levels, and `make signoff` runs through every stage and check, but it exits with an error, because the flat timing check misses by the figures above. In run dev-1.3r the project checks after flat timing (clock structure and the scan shift on the routed netlists) were run by a second `make` after it, and `make signoff` now goes on past a failed check with `make -k`. That check stands in for timing with the PDK's Liberty (row `timing_library` in `signoff/pending`), so main is not signed off, and the miss stands in `signoff/pending` as row `flat_timing`. Both misses lie where the two analyses differ: on the reset path into a lane's clock gate, the top reads its lanes' views, and at `scan_in[18]`, flat timing counts the input budget from a register inside lane 0, the one nearest the chip's mean clock arrival, where the top alone counts it from one of its own registers (run record: Register balance in the top's clock tree). `runs/signoff.csv` holds run dev-1.3q's figures at both levels, which dev-1.3r matches (`record`). Main is not entered as a release. The clean-checkout release run, `make handoff` and the layout pictures of these layouts have not been made, so release 1.2 stays the one to build.
 
 ## Releases
 
@@ -74,11 +80,11 @@ A checkout of main carries no tags, so the table gives each release's commit. Re
 
 ## Open
 
-- Release 1.3: the top's sign-off with its gates and the held wrappers, and with it the top's power goal (99.2 mW, of which the top's own part may take 20.15 mW), the flat timing and lane port checks on the new lane, `runs/signoff.csv` for the top, the clean-checkout release run and the pictures. `make signoff` on main fails until the top signs off again. A `scan-shift-top` run rewrites the lane's views from the placed lane, so in a build folder that holds a full flow it must wait until the flow is done. The ECO stage's repair stops with RSZ-0074 on some nets in every lane run; it then repeats without buffering, and then sizes cells up only.
+- Release 1.3: the flat timing misses (`signoff/pending`, row `flat_timing`), then the release run from a clean checkout, the hand-off views and the pictures of main's layouts. A `scan-shift-top` run rewrites the lane's views from the placed lane, so in a build folder that holds a full flow it must wait until the flow is done. The ECO stage's repair stops with RSZ-0074 on some nets in every lane run; it then repeats without buffering, and then sizes cells up only.
 - MODCOD error rate at -10 dB: 3.78e-4 against the plan's near 1e-4 (`signoff/pending`), unchanged from release 1.1 since the search's RTL is the same. The 68 known symbols bound the polarity alone at 1.13e-4, and 15 of the 22 index errors of run A are half-turn aliases of windows whose coarse frequency is about 1,250 units or more off (design review row E2).
 - In the outer bins, carriers within 40 units of the sweep's edge decode slightly worse than in release 1.0 (129 errors against 107 in 234 windows, within noise), and the MER reads 0.07 to 0.09 dB higher than release 1.0's (run record: Estimator release 1.1).
 - Sign-off times with the flow platform's older copy of the cell Liberty, whose pin capacitances are single values, and reads the lane's setup 0.21 ns and its fast hold 0.03 ns better than the PDK's library does (run record: Timing gap between the flow and sign-off). The item stands in `signoff/pending` as a tool row, and the flat timing check, which reads the PDK's library, stands in. Retried with signoff 1.6d, which still reads the platform's library. The top's global-route stage took 2,559 s in run dev-1.3m, mostly in electrical repair; not looked into.
-- Mutants, none proved: at the lane the estimator's clock gate and control 98 (a sum bit that the retune walk never sets), with refgen's unreset delay, `step` in the retune walk and `load_y` from earlier draws; at the top default 27 and control 101 and 103 (103 is caught by the stamp bench, which does not count for the bars), and seed-2 4 and 15 (run records: Lane bench for release 1.1, Top verification debts). The mutant draws of this release's sign-off runs are listed in the run record.
+- Mutants, none proved: at the lane the estimator's clock gate and control 98 (a sum bit that the retune walk never sets), with refgen's unreset delay, `step` in the retune walk and `load_y` from earlier draws; at the top default 27 and control 101 and 103 (103 is caught by the stamp bench, which does not count for the bars), and seed-2 4 and 15 (run records: Lane bench for release 1.1, Top verification debts). In the draws of run dev-1.3r the lane leaves default 30 and control 98 as before, and the top default 27 and control 102 (`lane_ctx`'s `state == PEAK` held at 1 in `picked`) and 104 (`top_rpt`'s `log_seen` inverted), both new to the list; no test was added for them. The mutant draws of release 1.2's sign-off runs are listed in its run record.
 
 ## Release runs
 
@@ -125,6 +131,7 @@ make pin-order       # doc/symbol_pins.rst, the symbol-port pin order for the ch
 make bench-lane      # signoff: lock, design, bench, coverage and mutants of acq_lane
 make bench-top       # the same for dacnis_acq
 make bench-stamp     # the scheduler and report arbiter alone, with the report stamp asserted
+make bench-lane-16   # the lane bench with the lane at 16 datapaths, where lane_corr has its second drain
 make review-report   # the report register's review bench
 make early-lane      # signoff --early on the placed lane
 make model-test      # model self-checks
