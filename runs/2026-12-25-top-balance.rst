@@ -105,7 +105,7 @@ Run dev-1.3r built both levels again in an empty folder from the content of comm
    func   fast  chip      hold      -0.011  scan_in[18] -> u_report.rec_beats[81]$_DFFE_PP_/SCD
    shift  fast  chip      hold      -0.011  scan_in[18] -> u_report.rec_beats[81]$_DFFE_PP_/SCD
 
-The setup path leaves the core reset synchronizer at 5.635 ns, passes a 0.68 ns hold cell (``hold9051``) and eight ``sg13g2_buf_8`` repeaters, leaves the top at 8.50 ns, and then takes 2.96 ns inside lane 1 through two ``sg13g2_buf_1`` cells and a NAND gate to the gate of ``u_cap1``'s clock gate, whose clock arrives 0.816 ns later than the tree builder put it, from the gate skew. The top's sign-off run reads the same path on the lane's view and passes it. In the hold path, the input budget of ``scan_in[18]`` counts from ``u_lane0/u_est.store[565]`` at 1.923 ns, the register nearest the mean of every register in the chip, while the top alone counts it from one of its own registers, whose mean arrival at that corner is 2.279 ns in the top's sign-off run. Both misses stand in ``signoff/pending`` (row ``flat_timing``).
+The setup path leaves the core reset synchronizer at 5.635 ns, passes a 0.68 ns hold cell (``hold9051``) and eight ``sg13g2_buf_8`` repeaters, leaves the top at 8.50 ns, and then takes 2.96 ns inside lane 1 through two ``sg13g2_buf_1`` cells and a NAND gate to the gate of ``u_cap1``'s clock gate, whose clock arrives 0.816 ns later than the tree builder put it, from the gate skew. The top's sign-off run reads the same path on the lane's view and passes it. The hold cell drives the whole output net of ``u_core_reset.stage2``, the reset fanout and a scan hop into ``u_logger.u_log.data_q[31]/SCD`` alike. On the routed top at the fast corner, that hop holds by 0.429 ns and the reset's removal check at ``u_registers.mem_rdata[37]`` by 0.358 ns, both with the cell's 0.257 ns, so without it both would lie under the tree stage's hold margin of 0.3 ns. In the hold path, the input budget of ``scan_in[18]`` counts from ``u_lane0/u_est.store[565]`` at 1.923 ns, the register nearest the mean of every register in the chip, while the top alone counts it from one of its own registers, whose mean arrival at that corner is 2.279 ns in the top's sign-off run. Both misses stand in ``signoff/pending`` (row ``flat_timing``).
 
 The mutant draws left the lane's default 30 (``u_est.u_cg.enable`` held at 1) and control 98 (bit 1 of ``frequency_index + 4`` held at 0), as in earlier runs, and at the top default 27 (``u_lane0.u_peak.negative`` inverted), control 102 (``'state == PEAK'`` held at 1 in ``u_lane0.u_ctx.picked``) and control 104 (``u_report.log_seen`` inverted). Both mutant checks pass their bars (29 of 30 and 19 of 20 in the lane, 29 of 30 and 18 of 20 at the top). No test was added for 102 or 104.
 
@@ -113,5 +113,5 @@ Not checked
 -----------
 
 * The failing global route of 3b95956 was not run again, so which cells overflowed there is not known. The link from its long repair to the overflow is read from dev-1.3o's records, not measured.
-* Why the reset path's hold cell is there was not traced, nor whether a smaller lane shift or a margin on the lanes' inputs closes the flat timing.
+* Whether a hold cell on the scan hop alone, a smaller lane shift or a margin on the lanes' inputs closes the flat timing was not tried.
 * The balance step was tried on one placement. The split of a leaf that feeds both registers and a late gate was written and found no such leaf at the top, and it was left out.
