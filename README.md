@@ -83,7 +83,7 @@ A checkout of main carries no tags, so the table gives each release's commit. Re
 - Release 1.3: the flat timing misses (`signoff/pending`, row `flat_timing`), then the release run from a clean checkout, the hand-off views and the pictures of main's layouts. A `scan-shift-top` run rewrites the lane's views from the placed lane, so in a build folder that holds a full flow it must wait until the flow is done. The ECO stage's repair stops with RSZ-0074 on some nets in every lane run; it then repeats without buffering, and then sizes cells up only.
 - MODCOD error rate at -10 dB: 3.78e-4 against the plan's near 1e-4 (`signoff/pending`), unchanged from release 1.1 since the search's RTL is the same. The 68 known symbols bound the polarity alone at 1.13e-4, and 15 of the 22 index errors of run A are half-turn aliases of windows whose coarse frequency is about 1,250 units or more off (design review row E2).
 - In the outer bins, carriers within 40 units of the sweep's edge decode slightly worse than in release 1.0 (129 errors against 107 in 234 windows, within noise), and the MER reads 0.07 to 0.09 dB higher than release 1.0's (run record: Estimator release 1.1).
-- Sign-off times with the flow platform's older copy of the cell Liberty, whose pin capacitances are single values, and reads the lane's setup 0.21 ns and its fast hold 0.03 ns better than the PDK's library does (run record: Timing gap between the flow and sign-off). The item stands in `signoff/pending` as a tool row, and the flat timing check, which reads the PDK's library, stands in. Retried with signoff 1.6d, which still reads the platform's library. The top's global-route stage took 2,559 s in run dev-1.3m, mostly in electrical repair; not looked into.
+- Sign-off times with the flow platform's older copy of the cell Liberty, whose pin capacitances are single values, and reads the lane's setup 0.21 ns and its fast hold 0.03 ns better than the PDK's library does (run record: Timing gap between the flow and sign-off). The item stands in `signoff/pending` as a tool row, and the flat timing check, which reads the PDK's library, stands in. Retried with signoff 1.6d, which still reads the platform's library. The top's global-route stage took 2,559 s in run dev-1.3m, mostly in electrical repair, and 806 s in run dev-1.3r; not looked into.
 - Mutants, none proved: at the lane the estimator's clock gate and control 98 (a sum bit that the retune walk never sets), with refgen's unreset delay, `step` in the retune walk and `load_y` from earlier draws; at the top default 27 and control 101 and 103 (103 is caught by the stamp bench, which does not count for the bars), and seed-2 4 and 15 (run records: Lane bench for release 1.1, Top verification debts). In the draws of run dev-1.3r the lane leaves default 30 and control 98 as before, and the top default 27 and control 102 (`lane_ctx`'s `state == PEAK` held at 1 in `picked`) and 104 (`top_rpt`'s `log_seen` inverted), both new to the list; no test was added for them. The mutant draws of release 1.2's sign-off runs are listed in its run record.
 
 ## Release runs
